@@ -15,7 +15,17 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 # counted into every arc of the model and read as extra hold at the top.
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+
+# a routed block gives its extracted wires and its tree's insertion delay
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef
+if { [file exists $spef] } {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} elseif { [string match 3_* $::env(ABSTRACT_STAGE)] } {
+  estimate_parasitics -placement
+} else {
+  error "abstract: no parasitics for $::env(ABSTRACT_STAGE)"
+}
 write_timing_model -corner $view_corner -library_name ${design}_$view_corner $::env(ABSTRACT_DIR)/${design}_$view_corner.lib
 
 # one LEF, from the slow session

@@ -32,6 +32,11 @@ export TAPCELL_TCL = $(FLOW_COMMON)tapcell.tcl
 export PDN_TCL = $(FLOW_COMMON)partition_pdn.tcl
 export POST_PDN_TCL = $(FLOW_COMMON)post_pdn.tcl
 
+# Electrical repair aims below the Liberty limits, because a few rebuffered
+# pins finished 2% over the slow corner's 320 ps slew limit at sign-off.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -121,11 +121,25 @@ foreach part [halves $flops] bit {0 1} {
         odb::dbInst_destroy $tie
       }
     }
+    # a constant net that still has loads loses the port's name, which the
+    # netlist writer would otherwise merge with the port
     if { [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
       odb::dbNet_destroy $old_net
+    } else {
+      $old_net rename "scan_out_tie_$bit"
     }
   }
-  $scan_out connect $net
+
+  # a buffer of its own between the last flip-flop and the port, since that
+  # flip-flop's output may also feed logic
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$bit"]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_buffer_net_$bit"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  lassign [[$block findInst [lindex $order end]] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 
   puts "scan: chain $bit has [llength $order] flip-flops, from [lindex $order 0] to [lindex $order end]"
 }
