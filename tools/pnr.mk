@@ -92,7 +92,7 @@ abstract-$(1):
 	grep -v '^ *set_driving_cell' $(call pnr_sdc,$(1)) > $(PNR_BUILD)/$(1)/abstract/$(1)_views.sdc
 	for corner in slow fast typical; do \
 	  $(call pnr_flow,$(1)) run RUN_SCRIPT=$(PNR_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
-	    CORNERS=$$$$corner ABSTRACT_STAGE=$(or $(ABSTRACT_STAGE),3_place) ABSTRACT_SDC=$(PNR_BUILD)/$(1)/abstract/$(1)_views.sdc \
+	    CORNERS=$$$$corner ABSTRACT_STAGE=$(or $(ABSTRACT_STAGE),6_final) ABSTRACT_SDC=$(PNR_BUILD)/$(1)/abstract/$(1)_views.sdc \
 	    ABSTRACT_DIR=$(PNR_BUILD)/$(1)/abstract > /dev/null || exit 1; \
 	  ! grep -E '^(\[ERROR|Error)' $(call pnr_logs,$(1))/abstract_$$$$corner.log || exit 1; \
 	  test -s $(PNR_BUILD)/$(1)/abstract/$(1)_$$$$corner.lib || exit 1; \
