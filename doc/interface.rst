@@ -266,13 +266,19 @@ Transmit request
      - step being entered
    * - 43:36
      - template line of that step
-   * - 35:28
-     - zero
+   * - 35
+     - start flag, 1 when a start command enters the step and 0 when step
+       advance enters it
+   * - 34:28
+     - request sequence number
    * - 27:0
      - payload from the step record or the start command
 
 A transmit request is made when a connection enters a step, by a start
-command or by step advance. When a request transfers on ``tx_`` in cycle *t*,
+command or by step advance. The request sequence number counts the requests
+that have transferred on ``tx_`` since the core reset, modulo 128, so the
+first request after a core reset carries 0 and the traffic generator can
+detect a lost request. When a request transfers on ``tx_`` in cycle *t*,
 every beat that transfers on ``seg_`` in cycle *t+1* or later is checked
 against the new step.
 

@@ -47,6 +47,7 @@ module engine_steps (
   logic [3:0]        verdict_pop;
   logic [3:0][3:0]   verdict_claimed;
   logic              grant_valid;
+  logic [6:0]        tx_sequence_q;
   logic [1:0]        grant_index;
   logic [10:0]       head_conn;
   logic [8:0]        head_step;
@@ -256,7 +257,16 @@ module engine_steps (
     end
   end
 
-  assign tx_data = {out_conn_q, out_step_q, out_line_q, 8'd0, out_payload_q};
+  // request sequence number
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tx_sequence_q <= '0;
+    end else if (tx_valid && tx_ready) begin
+      tx_sequence_q <= tx_sequence_q + 7'd1;
+    end
+  end
+
+  assign tx_data = {out_conn_q, out_step_q, out_line_q, out_start_q, tx_sequence_q, out_payload_q};
 
   // step messages, one cycle after the entry leaves
   always_ff @(posedge clk) begin
