@@ -7,7 +7,7 @@ LEVELS := check_lane script_engine response_checker
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: test ci bench synth early tools-check eqcheck-check_lane eqcheck-check_lane-synth
+.PHONY: test ci bench synth early signoff views tools-check eqcheck-check_lane eqcheck-check_lane-synth
 .PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
 # the ci test
@@ -43,3 +43,27 @@ early-script_engine: synth-script_engine
 
 early-response_checker: synth-response_checker
 	signoff run signoff/response_checker.toml --early build/response_checker/synth/response_checker.v
+
+# a partition's layout always starts from a current netlist
+$(foreach level,check_lane script_engine,$(eval floorplan-$(level) place-$(level) cts-$(level) route-$(level) finish-$(level): synth-$(level)))
+
+# Every level from a clean checkout to GDS, then the sign-off command at each
+# level and the project's own checks. Outside CI. Each step runs even when an
+# earlier check failed, and the target fails at the end if any did.
+SIGNOFF_JOBS ?= 8
+
+views: finish-check_lane finish-script_engine
+	$(MAKE) abstract-check_lane abstract-script_engine
+
+signoff:
+	$(MAKE) synth
+	$(MAKE) views
+	$(MAKE) finish-response_checker
+	failed=""; \
+	for level in check_lane script_engine response_checker; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	done; \
+	for check in $(addprefix scan-check-,$(LEVELS)) xcheck flat-timing targets; do \
+	  $(MAKE) $$check SCAN_CHECK_STAGE=6_final || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }

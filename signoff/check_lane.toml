@@ -14,6 +14,33 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 
 [files]
 synth = "build/check_lane/synth/check_lane.v"
+def = "build/check_lane/pnr/results/asap7/check_lane/base/6_final.def"
+gds = "build/check_lane/pnr/results/asap7/check_lane/base/6_final.gds"
+
+# scan flip-flops and chains are added in the layout, so the netlists compare
+# in functional mode
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+# bits that the interface's formats leave reserved or spare
+[[allow]]
+what = "unread_input"
+names = ["in_side[19]", "in_side[20]", "in_side[21]", "in_side[22]", "in_side[23]", "in_side[24]", "in_side[25]", "in_side[26]", "in_side[27]", "in_side[28]", "in_side[29]", "in_side[30]", "in_side[31]"]
+reason = "bits 31:19 of the segment sideband are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["tpl_flags[51]", "tpl_flags[52]", "tpl_flags[53]", "tpl_flags[54]", "tpl_flags[55]", "tpl_flags[56]", "tpl_flags[57]", "tpl_flags[58]", "tpl_flags[59]", "tpl_flags[60]", "tpl_flags[61]", "tpl_flags[62]", "tpl_flags[63]"]
+reason = "bits 63:51 of the template flags word are spare"
+
+# every lane register is a read-only counter; a write gets an error response
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_wdata"]
+reason = "the lane's registers are read-only, so write data is never stored"
 
 [[mode]]
 name = "func"

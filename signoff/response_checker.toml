@@ -13,12 +13,26 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "check_lane"
+lef = "build/check_lane/abstract/check_lane.lef"
+gds = "build/check_lane/pnr/results/asap7/check_lane/base/6_final.gds"
+lib = { slow = "build/check_lane/abstract/check_lane_slow.lib", typical = "build/check_lane/abstract/check_lane_typical.lib", fast = "build/check_lane/abstract/check_lane_fast.lib" }
 
 [[macro]]
 name = "script_engine"
+lef = "build/script_engine/abstract/script_engine.lef"
+gds = "build/script_engine/pnr/results/asap7/script_engine/base/6_final.gds"
+lib = { slow = "build/script_engine/abstract/script_engine_slow.lib", typical = "build/script_engine/abstract/script_engine_typical.lib", fast = "build/script_engine/abstract/script_engine_fast.lib" }
 
 [files]
 synth = "build/response_checker/synth/response_checker.v"
+
+# scan flip-flops and chains are added in the layout, so the netlists compare
+# in functional mode
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
 
 [[mode]]
 name = "func"

@@ -14,6 +14,16 @@ name = "fakeram_256x128"
 
 [files]
 synth = "build/script_engine/synth/script_engine.v"
+def = "build/script_engine/pnr/results/asap7/script_engine/base/6_final.def"
+gds = "build/script_engine/pnr/results/asap7/script_engine/base/6_final.gds"
+
+# scan flip-flops and chains are added in the layout, so the netlists compare
+# in functional mode
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
 
 [[mode]]
 name = "func"

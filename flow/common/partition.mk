@@ -52,7 +52,9 @@ export POST_CTS_TCL = $(FLOW_COMMON)post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export SHIFT_SDC_FILE = $(subst _func.sdc,_shift.sdc,$(SDC_FILE))
-export SETUP_SLACK_MARGIN = 0
+# Repair aims 15 ps above zero, since sign-off read the routed lane's setup
+# 4.7 ps below the flow's final report (12.2 against 16.9 ps).
+export SETUP_SLACK_MARGIN = 15
 
 # Hold inside a partition reads 4 to 6 ps worse in flat timing across the
 # hierarchy than alone, so the partition keeps twice that.
