@@ -59,3 +59,6 @@ export SETUP_SLACK_MARGIN = 15
 # Hold inside a partition reads 4 to 6 ps worse in flat timing across the
 # hierarchy than alone, so the partition keeps twice that.
 export HOLD_SLACK_MARGIN = 12
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)post_global_route.tcl
