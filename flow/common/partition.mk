@@ -56,9 +56,10 @@ export SHIFT_SDC_FILE = $(subst _func.sdc,_shift.sdc,$(SDC_FILE))
 # 4.7 ps below the flow's final report (12.2 against 16.9 ps).
 export SETUP_SLACK_MARGIN = 15
 
-# Hold inside a partition reads 4 to 6 ps worse in flat timing across the
-# hierarchy than alone, so the partition keeps twice that.
-export HOLD_SLACK_MARGIN = 12
+# Sign-off read the hold of the partitions' input ports 10 ps below the
+# flow's (+1.5 ps on the lane with a margin of 12), and hold inside a
+# partition reads 4 to 6 ps worse again in flat timing across the hierarchy.
+export HOLD_SLACK_MARGIN = 25
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)post_global_route.tcl
