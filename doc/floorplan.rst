@@ -208,7 +208,10 @@ abstracts exist.
 Rows exist in the west region and the spine only, and under the engine the
 rows of the west region and of the lower spine join. They keep 1.08 um from
 every partition, so that no cell blocks a partition pin, and 1.08 um from
-the notch's edges, where the ingress pins stand. The channels carry wires and
+the notch's edges, where the ingress pins stand. The first and last rows of
+the bounding box are left out, because their outer rail would lie on the
+die's south or north edge, half outside the die and out of reach of the M5
+straps (``runs/top-route-1.rst``). The channels carry wires and
 the grid and have no rows, so they need no taps. Taps stand every 25 um in a
 checkerboard, which keeps every cell within 12.5 um of one.
 
@@ -256,10 +259,11 @@ Three things do not follow the polygon:
 * The layout tool's own detailed router takes the notch for an obstruction
   and marks every pin that touches the notch's edges, 580 markers in the
   trial (end-of-line spacing and a short of zero width, for each of the 290
-  ingress pins there), which OpenROAD's checker does not report. This is
-  open for the routing stage. If the router cannot be made to accept those
-  pins, the fall-back is the rectangular die with a notch blockage that
-  stops an end-of-line spacing short of the notch's edges.
+  ingress pins there), which OpenROAD's checker does not report. The routed
+  top of ``top-route-1`` has the same 580 markers, and OpenROAD's checker
+  again finds none at the notch. If sign-off's routing check counts them,
+  the fall-back is the rectangular die with a notch blockage that stops an
+  end-of-line spacing short of the notch's edges.
 
 .. list-table:: Utilization of the placed top (run ``top-standin-place-5``, stand-in abstracts)
    :header-rows: 1
@@ -472,16 +476,88 @@ Clock trunk
 lower spine to the inner corner, where the trunk's root stands. From there
 one branch goes north up the upper spine to the clock pins of lanes 0 and 1,
 one goes south and east to lanes 2 and 3, and one west to the engine's spine
-edge. The west region holds no register and gets no branch. The AXI clock gate sits with the AXI block at the south edge; its
-branch is balanced against the core branch at the tree's build, which is a
-later stage.
+edge. The west region holds no register and gets no branch. The AXI clock
+gate sits with the AXI block at the south edge, and the tree builder
+balances its branch against the core branch.
+
+The tree is built by ``flow/response_checker/pre_cts.tcl`` and
+``post_cts.tcl`` from ``BUFx4`` to ``BUFx12`` in LVT, routed on M5 and M6,
+with a skew bound of 25 ps. Each partition's clock pin is clocked earlier by
+the insertion delay of its timing view, so the views must be written from
+the routed partitions with the tree marked as built and their parasitics
+read. A view with no insertion delay stops the tree. After the tree the
+constraints are read again with the tree marked as built, setup and hold are
+repaired in the functional mode and hold again in shift.
+
+.. list-table:: Clock arrival in the routed top, extracted (run ``top-route-1``), ps
+   :header-rows: 1
+
+   * - Corner
+     - Top's core registers, mean
+     - AXI branch
+     - Partitions' registers
+     - Spread of all registers
+   * - slow
+     - 585.9
+     - -4.5
+     - +24.7
+     - 54.5
+   * - fast
+     - 364.0
+     - -5.9
+     - +15.7
+     - 37.7
+
+Of the insertion delay, the partitions' own trees take 303 to 324 ps (slow)
+and 177 to 208 ps (fast) behind their pins. ``make -f tools/pnr_top.mk
+clock-response_checker`` gives these figures, one corner a session.
+
+Scan
+~~~~
+
+The top's own 3,482 flip-flops are swapped to SDFH after the floorplan by the
+partitions' script, and ``flow/response_checker/scan_stitch.tcl`` stitches
+them after the first global placement into chains 0 and 1 on
+``scan_in[1:0]`` and ``scan_out[1:0]``, 1,741 stages each. Chain 0 takes the
+northern half of the core branch's registers. Chain 1 takes the rest of
+them, then a lockup latch (``DLLx1``, open while its clock is low and
+clocked with the last core register), then the 145 registers behind the AXI
+clock gate, so it changes branch once. Each part is toured north and back
+south and cut next to its port, and no chain ends on a synchronizer's first
+stage. Each of the four ports gets a buffer of its own beside its pin. The
+partitions' ten chains run straight between their own scan ports and
+``scan_in[11:2]`` and ``scan_out[11:2]``. The stitch writes the top's chain
+order to ``scan_chains.txt`` and the partitions' chains to
+``scan_partitions.txt`` in the results folder, from which
+``make -f tools/scan_check.mk scan-check-response_checker`` builds the list
+of all twelve chains for the shift simulation.
+
+.. list-table:: Scan chains at the top (run ``top-route-1``)
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Stages
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - the top's own
+     - 1,741 and 1,741
+   * - ``scan_in[3:2]``, ``scan_out[3:2]``
+     - ``u_script_engine``
+     - 1,314 and 1,313
+   * - ``scan_in[11:4]``, ``scan_out[11:4]``
+     - ``u_lane_0`` to ``u_lane_3``
+     - 6,396 each
+
+At 100 MHz the longest chain shifts in 64 us.
 
 Placement
 ~~~~~~~~~
 
 The top's own cells are placed by the timing-driven global placer at a
 target density of 0.40 of the rows, then buffered, legalized and repaired
-for setup at the slow corner (the flow's step ``3_6_place_repair_timing``).
+for setup at the slow corner within detailed placement
+(``flow/common/post_detail_place.tcl``), so that the tree starts from the
+repaired placement.
 Nothing fences the blocks of the top: the fixed pins and partition pins pull
 them where the data flow puts them. The ingress register settles at the
 inner corner, the broadcast register against the upper half of the engine's
@@ -522,6 +598,12 @@ half-way between the ports and the engine's pins.
      - 0
      - 1.9
      - 2,551
+   * - ``top-place-2``
+     - scan, views of the routed partitions
+     - +127.5
+     - 0
+     - 5.0
+     - 2,777
 
 The stand-ins give every partition port the whole inside share of its
 budget, so their figures hold the top to the budgets as written. The lanes'
@@ -535,10 +617,10 @@ worst end is still lane 1's ``scan_out``, at +50.2 ps, and the broadcast
 keeps 418.1 ps at the lanes. ``runs/top-standin-place-7.rst`` and
 ``runs/top-place-1.rst`` have the paths.
 
-The engine's view has no arc to ``tx_data[35:28]``, which the engine drives
-with constant zeros, so those top ports are unconstrained ends. The flow's
-log check stops ``make place-response_checker`` after the floorplan on them,
-and ``top-place-1`` ran its placement steps one by one.
+The engine's views of ``top-place-1`` had no arc to ``tx_data[35:28]``,
+which that engine drove with constant zeros, so the flow's log check stopped
+``make place-response_checker`` after the floorplan. The engine now drives
+them, and its views of ``top-place-2`` have the arcs.
 
 Checks
 ~~~~~~
@@ -559,13 +641,15 @@ west and 12 um south, a register put into the engine's channel and
 Open items
 ~~~~~~~~~~
 
-Every figure above rests on partition abstracts from placement, with ideal
-clocks, and is an estimate. Not run yet: the clock tree, routing, and
-sign-off's drop, routing and timing checks on the top. The constant
-``tx_data[35:28]`` stop the flow's log check (see Placement). The top's own
-flip-flops are not yet swapped to scan or stitched, so ``scan_out[1:0]`` are
-tied low. The layout tool's router marks the ingress pins on the notch's
-edges (see Die shape).
+The top has been routed and merged (``runs/top-route-1.rst``): setup at the
+slow corner +74.2 ps and hold at the fast corner +12.3 ps in both modes on
+the flow's extracted parasitics, and a drop estimate of 0.39% (VDD) and
+0.46% (VSS). The memories have typical views only, so these are estimates.
+Not run yet: sign-off's drop, routing, timing, DRC and LVS checks on the
+top. The layout tool's router marks the ingress pins on the notch's edges
+(see Die shape), and OpenROAD's checker finds 320 markers elsewhere that the
+router does not see. The partitions' registers are clocked 16 to 25 ps after
+the top's once routed, and the hold repairs take 3,620 buffers.
 
 Partitions
 ----------

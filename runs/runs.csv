@@ -33,3 +33,6 @@ script_engine-route-1,script_engine,global route,5.0,0.0,,664,,,
 script_engine-place-4,script_engine,place repair,72.7,0.0,-6.9,,,,53.2
 script_engine-route-2,script_engine,detail route,-11.2,-11.2,8.1,14,0,10341,54.0
 check_lane-place-10,check_lane,place repair,68.1,0.0,-9.0,,,,55.8
+top-place-2,response_checker,place repair,127.5,0.0,5.0,,,2777.0,67.8
+top-cts-1,response_checker,clock tree,57.1,0.0,12.0,,,2932.4,67.9
+top-route-1,response_checker,detail route,74.2,0.0,12.3,3,580,3527.4,68.3

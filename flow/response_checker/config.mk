@@ -20,6 +20,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
 export ADDITIONAL_LEFS = $(PARTITION_LEFS)
 export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIBS)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)../common/parasitics.tcl
 export NUM_CORES ?= 2
 
 # floorplan: the L outline is set from the abstracts before the floorplan starts
@@ -37,11 +38,32 @@ export MIN_CLK_ROUTING_LAYER = M4
 # every port gets a buffer of its own in the top
 export DONT_BUFFER_PORTS = 0
 
+# scan: the top's flip-flops are swapped after the floorplan and stitched after
+# the first global placement
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)../common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
+
 # placement
 export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 12
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)dont_use.tcl
+# sign-off read the lane's input-port hold 10 ps below the flow's timer
+export HOLD_SLACK_MARGIN = 20
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)../common/post_detail_place.tcl
+
+# clock tree
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SHIFT_SDC_FILE = $(subst _func.sdc,_shift.sdc,$(SDC_FILE))
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# routing: the scan enable tree is repaired with scan_en free after global
+# routing, since case analysis hides its slew from the flow's repairs
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)../common/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)pre_final_report.tcl

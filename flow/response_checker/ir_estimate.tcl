@@ -14,7 +14,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
 set block [ord::get_db_block]
 set top_cells 0
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]] } {
+  set master [$inst getMaster]
+  if { ![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
     incr top_cells
   }
 }

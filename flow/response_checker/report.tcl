@@ -9,6 +9,7 @@ set channel [open $report w]
 # area on the L
 source [file dirname [info script]]/outline.tcl
 set cell_area 0.0
+set fill_area 0.0
 set macro_area 0.0
 set cells 0
 set west_area 0.0
@@ -18,6 +19,10 @@ foreach inst [$block getInsts] {
   set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
+    continue
+  }
+  if { [regexp {^(FILLER|DECAP)} [$master getName]] } {
+    set fill_area [expr { $fill_area + $area }]
     continue
   }
   set cell_area [expr { $cell_area + $area }]
@@ -34,6 +39,7 @@ puts $channel [format "bounding_box_area_um2 %.1f" [expr { 4.0 * $a * $b }]]
 puts $channel [format "macro_area_um2 %.1f" $macro_area]
 puts $channel [format "cell_area_um2 %.1f" $cell_area]
 puts $channel "cells $cells"
+puts $channel [format "filler_and_decap_area_um2 %.1f" $fill_area]
 puts $channel [format "utilization_pct %.1f" [expr { 100.0 * ($cell_area + $macro_area) / $outline_area }]]
 puts $channel [format "top_region_utilization_pct %.1f" \
   [expr { 100.0 * $cell_area / ($outline_area - $macro_area) }]]

@@ -61,10 +61,12 @@ proc row_spans { bottom top } {
 }
 
 # Rows alternate by their height above the die's origin, so that the rails of
-# neighbouring spans line up.
+# neighbouring spans line up. The first and last rows of the box are left out:
+# their outer rail would lie on the die's edge, half outside it and out of
+# reach of the straps, so cells on it were fed along the rail alone.
 set rows 0
 set sites_total 0
-for { set index 0 } { ($index + 1) * $row_height <= $box_height + 1e-6 } { incr index } {
+for { set index 1 } { ($index + 2) * $row_height <= $box_height + 1e-6 } { incr index } {
   set orient [expr { $index % 2 == 0 ? "R0" : "MX" }]
   set part 0
   foreach span [row_spans [expr { $index * $row_height }] [expr { ($index + 1) * $row_height }]] {
