@@ -7,7 +7,7 @@ LEVELS := check_lane script_engine response_checker
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: test ci bench synth early signoff views tools-check eqcheck-check_lane eqcheck-check_lane-synth
+.PHONY: test ci bench synth early signoff views tools-check equiv-check_lane equiv-check_lane-synth
 .PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
 # the ci test
@@ -18,7 +18,7 @@ test:
 	$(MAKE) synth
 	$(MAKE) place-check_lane
 	$(MAKE) scan-check-check_lane
-	$(MAKE) eqcheck-check_lane
+	$(MAKE) equiv-check_lane
 	$(MAKE) early
 
 ci:
