@@ -30,6 +30,14 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(call pnr_results,$(1))/1_2_yosys.v \
   -o $(call pnr_results,$(1))/1_2_yosys.sdc
 
+# From a clean start the flow's later targets find no rule for an earlier
+# stage's constraints, which that stage writes on the side, so each stage
+# before runs in a make of its own; a stage that is up to date is left alone.
+pnr_first_stages = $(call pnr_results,$(1))/2_1_floorplan.odb floorplan place
+pnr_chain_cts = $(call pnr_first_stages,$(1)) cts
+pnr_chain_route = $(call pnr_first_stages,$(1)) cts grt route
+pnr_chain_finish = $(call pnr_first_stages,$(1)) cts grt route finish
+
 pnr_script = $(PNR_TOOL) -exit -no_init -threads $(PNR_THREADS)
 
 # picture groups, first match wins
@@ -68,7 +76,7 @@ place-$(1): netlist-$(1)
 	$(MAKE) --no-print-directory -f $(PNR_ROOT)/tools/pnr.mk check-$(1)
 
 cts-$(1) route-$(1) finish-$(1): %-$(1): netlist-$(1)
-	$(call pnr_flow,$(1)) $$*
+	for stage in $$(call pnr_chain_$$*,$(1)); do $(call pnr_flow,$(1)) $$$$stage || exit 1; done
 	$(PNR_ROOT)/tools/check_pnr_logs.sh $(call pnr_logs,$(1))
 
 step-$(1):

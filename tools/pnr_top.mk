@@ -1,19 +1,8 @@
-# Layout of the top level, response_checker, with OpenROAD-flow-scripts run by
-# laypnr on the netlist of gatesyn and the partitions' abstracts. Include it
-# from the project's Makefile, or run it alone:
-#
-#   make -f tools/pnr_top.mk place-response_checker
-#
-# The settings and hooks are in flow/response_checker. The targets:
-#   netlist-response_checker    take in build/response_checker/synth/response_checker.v and the SDC
-#   floorplan-response_checker  ... through the power grid and the bump sites
-#   place-response_checker      ... through placement and its timing repair, then the floorplan check
-#   check-response_checker      the floorplan check on the placed design
-#   report-response_checker     area on the L and timing of the placed design
-#   image-response_checker      doc/images/response_checker_placed.png
-#   ir-response_checker         static drop estimate of the grid fed at the bump sites
-#   step-response_checker       one flow step again, as STEP=3_3_place_gp
-# LANE_VIEWS and ENGINE_VIEWS on the command line point to other abstracts.
+# Layout of the top level, response_checker, by laypnr in OpenROAD-flow-scripts
+# on gatesyn's netlist and the partitions' abstracts, a stage a target, as
+# make -f tools/pnr_top.mk place-response_checker. Settings and hooks are in
+# flow/response_checker. LANE_VIEWS and ENGINE_VIEWS on the command line point
+# to other abstracts, LANE_GDS and ENGINE_GDS to other partition layouts.
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(TOP_ROOT)/flow/response_checker/views.mk
@@ -24,13 +13,16 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/response_checker/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/response_checker/base
 TOP_NETLIST ?= $(TOP_ROOT)/build/response_checker/synth/response_checker.v
 TOP_SDC ?= $(TOP_ROOT)/constraints/response_checker_func.sdc
-TOP_THREADS ?= 2
+TOP_THREADS ?= 4
 TOP_TOOL ?= $(shell command -v laypnr)
-TOP_STAGE ?= 3_6_place_repair_timing
+TOP_STAGE ?= 3_place
 FLOW_HOME ?= /opt/orfs/flow
 
 # the partitions' list, given on the command line because the platform sets its own
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DFFASR* ICG*
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it
+TOP_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -max_skew 25
 
 top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/response_checker/config.mk \
@@ -41,24 +33,33 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   LANE_VIEWS=$(LANE_VIEWS) ENGINE_VIEWS=$(ENGINE_VIEWS) \
+  CTS_ARGS="$(TOP_CTS_ARGS)" \
+  POST_DETAIL_ROUTE_TCL=$(TOP_ROOT)/tools/pnr_top_post_route.tcl \
   -o $(TOP_RESULTS)/1_2_yosys.v \
   -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: netlist-response_checker floorplan-response_checker place-response_checker check-response_checker
-.PHONY: report-response_checker def-response_checker image-response_checker ir-response_checker step-response_checker
+.PHONY: cts-response_checker route-response_checker finish-response_checker
+.PHONY: report-response_checker timing-response_checker def-response_checker image-response_checker
+.PHONY: clock-response_checker ir-response_checker step-response_checker
 
-# a new netlist or SDC restarts the top from its first database
+# A new netlist, SDC, partition view or flow setting restarts the top from its
+# first database, since the abstracts set the outline.
 netlist-response_checker:
 	@test -s $(TOP_NETLIST) || { echo "no netlist at $(TOP_NETLIST)"; exit 1; }
 	@for view in $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS); do \
 	  test -s $$view || { echo "no partition view at $$view"; exit 1; }; \
 	done
 	@mkdir -p $(TOP_RESULTS)
-	@if ! cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || ! cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; then \
+	@if ! cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || ! cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || \
+	    ! test -e $(TOP_RESULTS)/1_synth.odb || \
+	    test -n "$$(find $(TOP_ROOT)/flow/common $(TOP_ROOT)/flow/response_checker $(TOP_ROOT)/constraints/response_checker_shift.sdc \
+	      $(TOP_ROOT)/tools/pnr_top.mk $(TOP_ROOT)/tools/pnr_top_post_route.tcl \
+	      $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) -newer $(TOP_RESULTS)/1_synth.odb 2> /dev/null)"; then \
 	  cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v; \
 	  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; \
 	  rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc; \
-	  echo "response_checker: new netlist or constraints, the flow starts again"; \
+	  echo "response_checker: new netlist, constraints, views or flow settings, the flow starts again"; \
 	fi
 
 # The abstracts are read at every stage, so a new one takes the whole floorplan again.
@@ -68,12 +69,53 @@ floorplan-response_checker: netlist-response_checker
 	$(TOP_ROOT)/tools/check_pnr_logs.sh $(TOP_LOGS)
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/pnr_top.mk def-response_checker TOP_STAGE=2_floorplan
 
-# placement ends with a timing repair on the legal placement
+# placement swaps and stitches the scan chains and ends with a setup repair
+# on the legal placement
 place-response_checker: floorplan-response_checker
-	$(top_flow) do-place do-3_6_place_repair_timing
-	cp $(TOP_RESULTS)/3_place.sdc $(TOP_RESULTS)/3_6_place_repair_timing.sdc
+	$(top_flow) do-place
 	$(TOP_ROOT)/tools/check_pnr_logs.sh $(TOP_LOGS)
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/pnr_top.mk def-response_checker check-response_checker report-response_checker
+
+# Later stages take the flow's own targets, which build an earlier stage first
+# when its database is missing or older than its inputs; from a clean start
+# they find no rule for an earlier stage's constraints, which that stage
+# writes on the side, so each stage before runs in a make of its own. The merged GDS needs
+# the partitions' routed layouts, which the finish stage looks for first.
+top_gds = ADDITIONAL_GDS="$(PARTITION_GDS)"
+
+cts-response_checker: netlist-response_checker
+	for stage in $(TOP_RESULTS)/2_1_floorplan.odb floorplan place cts; do $(top_flow) $$stage || exit 1; done
+	$(TOP_ROOT)/tools/check_pnr_logs.sh $(TOP_LOGS)
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/pnr_top.mk report-response_checker clock-response_checker TOP_STAGE=4_cts
+
+route-response_checker: netlist-response_checker
+	for stage in $(TOP_RESULTS)/2_1_floorplan.odb floorplan place cts grt route; do $(top_flow) $$stage || exit 1; done
+	$(TOP_ROOT)/tools/check_pnr_logs.sh $(TOP_LOGS)
+
+finish-response_checker: netlist-response_checker
+	@for layout in $(PARTITION_GDS); do \
+	  test -s $$layout || { echo "no partition layout at $$layout, so the top's GDS cannot be merged"; exit 1; }; \
+	done
+	for stage in $(TOP_RESULTS)/2_1_floorplan.odb floorplan place cts grt route finish; do $(top_flow) $(top_gds) $$stage || exit 1; done
+	$(TOP_ROOT)/tools/check_pnr_logs.sh $(TOP_LOGS)
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/pnr_top.mk report-response_checker timing-response_checker clock-response_checker \
+	  TOP_STAGE=6_final
+
+# clock arrival by branch, and at the partitions' registers through their views
+clock-response_checker:
+	for corner in slow fast; do \
+	  $(top_flow) run RUN_SCRIPT=$(TOP_ROOT)/flow/response_checker/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=$(TOP_STAGE)_clock_$$corner TOP_STAGE=$(TOP_STAGE) CORNERS=$$corner > /dev/null || exit 1; \
+	  grep -H _ps $(TOP_REPORTS)/$(TOP_STAGE)_clock_$$corner.rpt; \
+	done
+
+# setup and hold of both modes with the extracted parasitics, one corner a session
+timing-response_checker:
+	for corner in slow fast; do \
+	  $(top_flow) run RUN_SCRIPT=$(TOP_ROOT)/flow/response_checker/final_timing.tcl \
+	    RUN_LOG_NAME_STEM=$(TOP_STAGE)_timing_$$corner TOP_STAGE=$(TOP_STAGE) CORNERS=$$corner > /dev/null || exit 1; \
+	  grep -H _ps $(TOP_REPORTS)/$(TOP_STAGE)_timing_$$corner.rpt | head -8; \
+	done
 
 step-response_checker:
 	@test -n "$(STEP)" || { echo "name the flow step, as STEP=3_3_place_gp"; exit 1; }

@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 scan_check_work = $(SCAN_CHECK_ROOT)/build/scan_check/$(1)
 scan_check_results = $(SCAN_CHECK_ROOT)/build/$(1)/pnr/results/asap7/$(1)/base
 scan_check_netlist = $(or $(SCAN_CHECK_NETLIST),$(call scan_check_work,$(1))/$(1).v)
-scan_check_chains = $(or $(SCAN_CHECK_CHAINS),$(call scan_check_results,$(1))/scan_chains.txt)
+scan_check_chains = $(or $(SCAN_CHECK_CHAINS),$(SCAN_CHECK_CHAINS_$(1)),$(call scan_check_results,$(1))/scan_chains.txt)
 
 # the kit's combinational models, RVT only, and the project's sequential ones;
 # each gets LVT and SLVT twins by name
@@ -43,7 +43,7 @@ scan-check-$(1): $(if $(SCAN_CHECK_NETLIST),,scan-check-netlist-$(1))
 	test -s $(call scan_check_chains,$(1)) || { echo "$(1): no chain order at $(call scan_check_chains,$(1))"; exit 1; }
 	rm -rf $(call scan_check_work,$(1))/cells $(call scan_check_work,$(1))/obj $(call scan_check_work,$(1))/shift.log
 	mkdir -p $(call scan_check_work,$(1))/cells
-	for file in $(SCAN_CHECK_KIT_CELLS) $(SCAN_CHECK_OWN_CELLS); do \
+	for file in $(SCAN_CHECK_KIT_CELLS) $(SCAN_CHECK_OWN_CELLS) $(SCAN_CHECK_CELLS_$(1)); do \
 	  test -s $$$$file || { echo "$(1): no cell models at $$$$file"; exit 1; }; \
 	  name=$$$$(basename $$$$file); \
 	  for vt in L SL; do \
@@ -57,7 +57,7 @@ scan-check-$(1): $(if $(SCAN_CHECK_NETLIST),,scan-check-netlist-$(1))
 	  --Mdir $(call scan_check_work,$(1))/obj -j $(SCAN_CHECK_THREADS) \
 	  $(SCAN_CHECK_ROOT)/tests/scan_check_tb.sv $(call scan_check_netlist,$(1)) \
 	  $(foreach partition,$(SCAN_CHECK_PARTITIONS_$(1)),$(call scan_check_work,$(partition))/$(partition).v) \
-	  $(SCAN_CHECK_KIT_CELLS) $(SCAN_CHECK_OWN_CELLS) $(SCAN_CHECK_MACROS) $(call scan_check_work,$(1))/cells/*.v \
+	  $(SCAN_CHECK_KIT_CELLS) $(SCAN_CHECK_OWN_CELLS) $(SCAN_CHECK_CELLS_$(1)) $(SCAN_CHECK_MACROS) $(call scan_check_work,$(1))/cells/*.v \
 	  > $(call scan_check_work,$(1))/build.log 2>&1 || { tail -20 $(call scan_check_work,$(1))/build.log; exit 1; }
 	timeout $(SCAN_CHECK_SECONDS) $(call scan_check_work,$(1))/obj/Vscan_check_tb +chains=$(call scan_check_chains,$(1)) \
 	  +verilator+rand+reset+2 +verilator+seed+1 > $(call scan_check_work,$(1))/shift.log 2>&1 \
@@ -68,3 +68,77 @@ scan-check-$(1): $(if $(SCAN_CHECK_NETLIST),,scan-check-netlist-$(1))
 endef
 
 $(foreach level,$(SCAN_CHECK_LEVELS),$(eval $(call scan_check_level,$(level))))
+
+# The top's chain list holds its own two chains from its layout, then each
+# partition's chains in the partition's own order, under the top's scan port
+# that feeds them.
+SCAN_CHECK_CHAINS_response_checker = $(call scan_check_work,response_checker)/chains.txt
+SCAN_CHECK_CELLS_response_checker = $(call scan_check_work,response_checker)/lockup_cells.sv
+
+# The repair after routing may resize the lockup latch, so every drive has a
+# model.
+define scan_check_lockup_cells
+// lockup latches of the top's chains, by function only
+module DLLx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic D,
+  output logic Q
+);
+
+  always_latch begin
+    if (!CLK) begin
+      Q = D;
+    end
+  end
+
+endmodule
+
+module DLLx2_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic D,
+  output logic Q
+);
+
+  always_latch begin
+    if (!CLK) begin
+      Q = D;
+    end
+  end
+
+endmodule
+
+module DLLx3_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic D,
+  output logic Q
+);
+
+  always_latch begin
+    if (!CLK) begin
+      Q = D;
+    end
+  end
+
+endmodule
+endef
+export scan_check_lockup_cells
+
+$(if $(filter response_checker,$(SCAN_CHECK_LEVELS)),,$(eval $(call scan_check_level,response_checker)))
+
+scan-check-response_checker: scan-check-chains-response_checker
+
+.PHONY: scan-check-chains-response_checker
+scan-check-chains-response_checker:
+	mkdir -p $(call scan_check_work,response_checker)
+	printf '%s\n' "$$scan_check_lockup_cells" > $(SCAN_CHECK_CELLS_response_checker)
+	test -s $(call scan_check_results,response_checker)/scan_chains.txt || { echo "response_checker: no chain order of the top"; exit 1; }
+	test -s $(call scan_check_results,response_checker)/scan_partitions.txt || { echo "response_checker: no list of partition chains"; exit 1; }
+	cp $(call scan_check_results,response_checker)/scan_chains.txt $(SCAN_CHECK_CHAINS_response_checker)
+	while read top_bit instance partition partition_bit; do \
+	  list=$(SCAN_CHECK_ROOT)/build/$$partition/pnr/results/asap7/$$partition/base/scan_chains.txt; \
+	  test -s $$list || { echo "response_checker: no chain order of $$partition at $$list"; exit 1; }; \
+	  awk -v chain=$$partition_bit -v top=$$top_bit -v instance=$$instance '$$1 == chain { print top, $$2, instance "/" $$3 }' $$list \
+	    >> $(SCAN_CHECK_CHAINS_response_checker); \
+	  grep -q "^$$top_bit " $(SCAN_CHECK_CHAINS_response_checker) || { echo "response_checker: $$partition has no chain $$partition_bit"; exit 1; }; \
+	done < $(call scan_check_results,response_checker)/scan_partitions.txt
+	awk '{ print $$1 }' $(SCAN_CHECK_CHAINS_response_checker) | sort -n | uniq -c

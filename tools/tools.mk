@@ -55,7 +55,7 @@ define eqcheck_job
 endef
 
 # the last netlist of the flow that ci runs is the placed lane
-eqcheck-check_lane: build/check_lane/synth/check_lane.v
+equiv-check_lane: build/check_lane/synth/check_lane.v
 	mkdir -p build/check_lane/eqcheck_placed
 	echo "read_db $(call pnr_results,check_lane)/3_place.odb" > build/check_lane/eqcheck_placed/write_netlist.tcl
 	echo "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(abspath build/check_lane/eqcheck_placed/check_lane.v)" \
@@ -63,7 +63,7 @@ eqcheck-check_lane: build/check_lane/synth/check_lane.v
 	$(pnr_script) build/check_lane/eqcheck_placed/write_netlist.tcl > build/check_lane/eqcheck_placed/write_netlist.log 2>&1
 	$(call eqcheck_job,$(abspath build/check_lane/eqcheck),$(abspath build/check_lane/eqcheck_placed/check_lane.v))
 
-eqcheck-check_lane-synth: build/check_lane/synth/check_lane.v
+equiv-check_lane-synth: build/check_lane/synth/check_lane.v
 	$(call eqcheck_job,$(abspath build/check_lane/eqcheck_synth),$(abspath build/check_lane/synth/check_lane.v))
 
 # tools that the flow needs and no package provides
