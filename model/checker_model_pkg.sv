@@ -88,12 +88,15 @@ package checker_model_pkg;
     return record;
   endfunction
 
-  function automatic bit [63:0] tx_word(int connection, int step, int line, bit [27:0] payload);
+  // the sequence number (bits 34:28) is left at zero, because only the order of
+  // transfers on tx_ decides it, and transfer_tx checks it against its own count
+  function automatic bit [63:0] tx_word(int connection, int step, int line, bit start, bit [27:0] payload);
     bit [63:0] word;
     word = 64'd0;
     word[63:53] = connection[10:0];
     word[52:44] = step[8:0];
     word[43:36] = line[7:0];
+    word[35] = start;
     word[27:0] = payload;
     return word;
   endfunction
@@ -326,7 +329,7 @@ package checker_model_pkg;
         dialog.step_known = 1'b0;
       end else begin
         dialog.state = STATE_PENDING;
-        transmits.push_back(tx_word(connection, next_step, next_line, record[63:36]));
+        transmits.push_back(tx_word(connection, next_step, next_line, 1'b0, record[63:36]));
       end
     endfunction
 
@@ -442,6 +445,7 @@ package checker_model_pkg;
     longint unsigned verdicts_pass;
     longint unsigned verdicts_fail;
     longint unsigned tx_requests;
+    int tx_sequence;
 
     // run statistics
     int result_count [4];
@@ -476,6 +480,7 @@ package checker_model_pkg;
         expected_events[lane].delete();
       end
       choice_table.delete();
+      tx_sequence = 0;
       clear_core_counters();
     endfunction
 
@@ -507,7 +512,7 @@ package checker_model_pkg;
     endfunction
 
     function void expect_start(int connection, int step, int line, bit [27:0] payload);
-      expected_tx[connection].push_back(tx_word(connection, step, line, payload));
+      expected_tx[connection].push_back(tx_word(connection, step, line, 1'b1, payload));
       expected_apply[connection].push_back(1'b1);
     endfunction
 
@@ -699,6 +704,25 @@ package checker_model_pkg;
         default: ;
       endcase
       return "";
+    endfunction
+
+    // every transfer on tx_ in order, before the word is matched to its connection
+    function string transfer_tx(bit [63:0] word);
+      bit [6:0] expected;
+      string message;
+      expected = tx_sequence[6:0];
+      tx_sequence = (tx_sequence + 1) % 128;
+      message = "";
+      if (word[34:28] != expected) begin
+        message = $sformatf("transmit request %016h carries sequence number %0d, expected %0d",
+                            word, word[34:28], expected);
+      end
+      word[34:28] = 7'd0;
+      if (message == "") begin
+        return check_tx(word);
+      end
+      void'(check_tx(word));
+      return message;
     endfunction
 
     function string check_tx(bit [63:0] word);

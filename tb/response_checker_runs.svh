@@ -148,7 +148,80 @@
     require((segment_returns_after_two - returns_before) * 3 >= (segment_count - segments_before) * 2,
             "three connections per lane: too few segments follow the same connection's segment with two others between");
     require(segment_switches * 10 > segment_count * 8, "too few connection switches between segments");
+    wait_drain(8000);
+    slot_reuse_order();
     finish_run(1'b1, 1'b1);
+  endtask
+
+  // four bytes of a connection's response, sent alone into an idle lane
+  task automatic send_piece(input int connection, input bit [7:0] bytes [$], inout int sent, input int gap);
+    send_direct(connection, bytes[sent:sent + 3]);
+    sent += 4;
+    wait_direct_sent();
+    wait_cycles(gap);
+  endtask
+
+  // eight connections of lane 0 take its eight slots, seven are used again, and a ninth
+  // connection must take the slot of the one left out, the least recently used. each
+  // segment is four bytes that lie inside the window its connection already holds, so a
+  // window is requested only by a connection that lost its slot, and WINDOWS counts those
+  task automatic slot_reuse_order();
+    int captures [$];
+    int masked [$];
+    int members [$];
+    bit [7:0] responses [9][$];
+    int sent [9];
+    int lengths [$];
+    int left_out;
+    int gap;
+    bit [31:0] windows;
+    captures = {};
+    masked = {};
+    define_template(80, 200, captures, masked);
+    define_step(34, 34, 80, 34, 80, 1'b0, 1'b0, 28'h0B3_0022);
+    load_all();
+    default_policy();
+    ingress_enabled = 1'b0;
+    for (int round = 0; round < 8; round++) begin
+      members.delete();
+      for (int index = 0; index < 9; index++) begin
+        members.push_back(1024 + 4 * (9 * round + index));
+        start_connection(members[index], 34, 80, 28'h0B4_0000 + 28'(members[index]), 0);
+        answer(members[index], responses[index], lengths);
+        sent[index] = 0;
+      end
+      left_out = round;
+      gap = 30 + 3 * round;
+
+      // every slot taken, then every connection once more so that each holds one window
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int index = 0; index < 8; index++) begin
+          send_piece(members[index], responses[index], sent[index], gap);
+        end
+      end
+      reg_write(ADDRESS_WINDOWS, 32'd0);
+
+      // the ninth connection takes the slot of the one left out
+      for (int index = 0; index < 8; index++) begin
+        if (index != left_out) begin
+          send_piece(members[index], responses[index], sent[index], gap);
+        end
+      end
+      send_piece(members[8], responses[8], sent[8], gap);
+      for (int index = 0; index < 9; index++) begin
+        if (index != left_out) begin
+          send_piece(members[index], responses[index], sent[index], gap);
+        end
+      end
+      reg_read(ADDRESS_WINDOWS, windows);
+      require(windows == 32'd1, $sformatf("slot reuse round %0d: %0d windows, expected 1 for the ninth connection alone",
+                                          round, windows));
+      send_piece(members[left_out], responses[left_out], sent[left_out], gap);
+      reg_read(ADDRESS_WINDOWS, windows);
+      require(windows == 32'd2, $sformatf("slot reuse round %0d: %0d windows, expected 2 once the connection left out returns",
+                                          round, windows));
+    end
+    ingress_enabled = 1'b1;
   endtask
 
   // 16-byte segments in rotation
@@ -177,7 +250,70 @@
     end_window("short segments", gbps, beat_rate);
     require(beat_rate >= GOAL_GBPS * period_ns / 256.0,
             $sformatf("short segments: %.4f beats taken an offered cycle", beat_rate));
+    wait_drain(4000);
+    restarts_inside_lines();
+    continued_after_idle();
     finish_run(1'b1, 1'b1);
+  endtask
+
+  // sixteen connections a lane, so that every segment finds its connection's slot reused
+  // and goes on from the context at whatever byte of a line the last one stopped. the
+  // lines alternate their capture marks and masked bytes, so flags of the wrong line show
+  task automatic restarts_inside_lines();
+    int captures [$];
+    int masked [$];
+    int verdicts_before;
+    captures = {29, 31, 60, 62, 93, 95, 124, 126};
+    masked = {26, 59, 90, 123};
+    define_template(60, 128, captures, masked);
+    define_step(30, 31, 60, 31, 60, 1'b0, 1'b0, 28'h0C3_001E);
+    define_step(31, 30, 60, 30, 60, 1'b0, 1'b0, 28'h0C3_001F);
+    load_all();
+    default_policy();
+    segment_any_length = 1'b1;
+    field_min = 1;
+    field_max = 6;
+    verdicts_before = model.result_count[RESULT_PASS] + model.result_count[RESULT_CAPTURE_OVERFLOW];
+    ingress_enabled = 1'b0;
+    for (int connection = 400; connection < 464; connection++) begin
+      start_connection(connection, 30, 60, 28'h0C4_0000 + 28'(connection), 3);
+    end
+    ingress_enabled = 1'b1;
+    wait_drain(20000);
+    require(model.result_count[RESULT_PASS] + model.result_count[RESULT_CAPTURE_OVERFLOW] - verdicts_before == 192
+            && model.result_count[RESULT_MISMATCH] == 0 && model.result_count[RESULT_FIELD_TOO_LONG] == 0,
+            "restarts inside lines: a response failed other than by capture overflow");
+  endtask
+
+  // a segment that stops 25 to 31 bytes into a window, with the next one sent once the
+  // lane is idle, so that its first word needs a window that nothing has asked for yet
+  task automatic continued_after_idle();
+    int captures [$];
+    int masked [$];
+    bit [7:0] bytes [$];
+    int lengths [$];
+    int offset;
+    captures = {};
+    masked = {};
+    define_template(70, 160, captures, masked);
+    define_step(32, 32, 70, 32, 70, 1'b0, 1'b0, 28'h0C5_0020);
+    load_all();
+    default_policy();
+    ingress_enabled = 1'b0;
+    for (int stop = 25; stop <= 31; stop++) begin
+      start_connection(480 + stop, 32, 70, 28'h0C6_0000 + 28'(stop), 0);
+      answer(480 + stop, bytes, lengths);
+      lengths = {stop, 32, 32, 32, 64 - stop};
+      offset = 0;
+      foreach (lengths[index]) begin
+        send_direct(480 + stop, bytes[offset:offset + lengths[index] - 1]);
+        wait_direct_sent();
+        wait_cycles(40);
+        offset += lengths[index];
+      end
+      wait_drain(2000);
+    end
+    ingress_enabled = 1'b1;
   endtask
 
   // capture fields
@@ -260,6 +396,9 @@
 
     // end marks at bytes 1 to 40, reached at every alignment of the word
     end_marks_at_every_byte();
+
+    // capture marks at bytes 1 to 31 of a line and 0 to 6 of the next
+    capture_marks_at_every_byte();
     finish_run(1'b1, 1'b1);
   endtask
 
@@ -307,6 +446,30 @@
                        28'h0D9_0000 + 28'(length), 8);
     end
     wait_drain(8000);
+  endtask
+
+  // the field at byte 0 takes 0 to 7 bytes, so each later mark is met at every byte of a word.
+  // the lines from 152 and the steps from 351 follow those of the end marks
+  task automatic capture_marks_at_every_byte();
+    int captures [$];
+    int masked [$];
+    masked = {};
+    for (int mark = 1; mark <= 31; mark++) begin
+      captures = {0, mark, 32 + mark % 7};
+      define_template(150 + 2 * mark, 48, captures, masked);
+      define_step(350 + mark, 350 + mark, 150 + 2 * mark, 350 + mark, 150 + 2 * mark, 1'b0, 1'b0,
+                  28'h0DA_0000 + 28'(mark));
+    end
+    load_all();
+    default_policy();
+    field_by_response = 1'b1;
+    field_min = 1;
+    field_max = 5;
+    for (int mark = 1; mark <= 31; mark++) begin
+      start_connection(200 + mark, 350 + mark, 150 + 2 * mark, 28'h0DB_0000 + 28'(mark), 8);
+    end
+    wait_drain(8000);
+    require(model.result_count[RESULT_MISMATCH] == 0, "capture marks at every byte: a response did not match");
   endtask
 
   // back-pressure from ev_ready and tx_ready
@@ -506,6 +669,19 @@
     trailing_bytes = 5;
     for (int connection = 16; connection < 24; connection++) begin
       start_connection(connection, 14, 36, 28'h0F2_0000 + 28'(connection), 3);
+    end
+    wait_drain(4000);
+
+    // the end byte and the bytes after it in one word, which then makes both the verdict
+    // and the unexpected-data word
+    captures = {};
+    masked = {};
+    define_template(40, 26, captures, masked);
+    define_step(17, 17, 40, 17, 40, 1'b0, 1'b0, 28'h0F6_0011);
+    load_all();
+    for (int count = 1; count <= 6; count++) begin
+      trailing_bytes = count;
+      start_connection(40 + count, 17, 40, 28'h0F7_0000 + 28'(count), 2);
     end
     wait_drain(4000);
 
@@ -981,6 +1157,32 @@
         first_access_after_axi_reset(32'h0000_0100 + 32'(offset));
       end
     end
+
+    // the same with a core-side access first, which may meet the interrupted access
+    // still under way on the core side
+    for (int kind = 0; kind < 2; kind++) begin
+      access_time(kind == 0, cycles);
+      for (int offset = 0; offset <= cycles + 1; offset++) begin
+        reset_during_access("axi", kind == 0, offset, completed, response);
+        core_access_after_axi_reset();
+      end
+    end
+
+    // START_CONN held on the core side by tx_ready while an AXI reset drops it, then a
+    // core-side access at once, which must wait for the start command to finish
+    tx_ready = 1'b0;
+    fork
+      start_connection(500, 10, 20, 28'h0C0_003F, 0);
+      begin
+        wait_cycles(12);
+        assert_axi_reset(8);
+        core_access_after_axi_reset();
+      end
+      begin
+        wait_cycles(150);
+        tx_ready = 1'b1;
+      end
+    join
     require(events_out > events_before && transmits_out > transmits_before,
             "events and transmit requests stopped across AXI resets");
     read_expect(ADDRESS_STATUS, 32'd0, RESPONSE_OKAY);

@@ -234,6 +234,7 @@ module response_checker_tb;
   int field_max;
   bit pad_to_beats;
   int segment_bytes;
+  bit segment_any_length;
   int segment_plan [$];
   int field_plan [$];
   bit field_by_response;
@@ -455,7 +456,7 @@ module response_checker_tb;
     if (core_flush) begin
       return;
     end
-    message = model.check_tx(word);
+    message = model.transfer_tx(word);
     if (message != "") begin
       fail(message);
       return;
@@ -745,7 +746,11 @@ module response_checker_tb;
     end
     while (offset < total) begin
       int length;
-      length = (segment_bytes == 0) ? 16 * random_range(1, 4) : segment_bytes;
+      if (segment_any_length) begin
+        length = random_range(1, 64);
+      end else begin
+        length = (segment_bytes == 0) ? 16 * random_range(1, 4) : segment_bytes;
+      end
       if (length > total - offset) begin
         length = total - offset;
       end
@@ -1376,6 +1381,20 @@ module response_checker_tb;
     read_expect(ADDRESS_SCRATCH, scratch_value, RESPONSE_OKAY);
   endtask
 
+  // after an AXI reset: a read of a write-only engine register in the first axi_clk cycle with a ready seen high
+  task automatic core_access_after_axi_reset();
+    int edges;
+    edges = 0;
+    do begin
+      axi_edge();
+      edges++;
+    end while (s_axi_arready !== 1'b1 && edges < 64);
+    if (s_axi_arready !== 1'b1) begin
+      fail("s_axi_arready never rose after axi_rst_n release");
+    end
+    read_expect(ADDRESS_TPL_FLAGS_LO, 32'd0, RESPONSE_OKAY);
+  endtask
+
   // after a core reset: STATUS is polled and a core-side access follows at once
   task automatic first_access_after_core_reset();
     bit [31:0] status;
@@ -1521,6 +1540,7 @@ module response_checker_tb;
     field_max = 8;
     pad_to_beats = 1'b0;
     segment_bytes = 64;
+    segment_any_length = 1'b0;
     segment_plan.delete();
     field_plan.delete();
     field_by_response = 1'b0;
