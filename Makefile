@@ -7,13 +7,13 @@ LEVELS := check_lane script_engine response_checker
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: test ci bench synth early signoff views tools-check equiv-check_lane equiv-check_lane-synth
+.PHONY: test ci bench synth early signoff views handoff tools-check equiv-check_lane equiv-check_lane-synth
 .PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
 # the ci test
 test:
 	$(MAKE) tools-check
-	$(MAKE) bench
+	$(MAKE) -j3 bench
 	$(MAKE) xcheck
 	$(MAKE) synth
 	$(MAKE) place-check_lane
@@ -24,11 +24,14 @@ test:
 ci:
 	.ci/run
 
-# testbench and design files at every level
+# testbench, mutants and line and branch coverage at every level
 bench: $(addprefix bench-,$(LEVELS))
 
+# the three levels run side by side, five jobs each
+BENCH_JOBS ?= 5
+
 $(addprefix bench-,$(LEVELS)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
 
 synth: $(addprefix synth-,$(LEVELS))
 
@@ -67,3 +70,25 @@ signoff:
 	  $(MAKE) $$check SCAN_CHECK_STAGE=6_final || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+# The hand-off views of every level, each from its routed database: GDS, LEF,
+# Liberty for each corner, the routed netlist with scan, SPEF and the SDC of
+# both modes, gathered in build/handoff/LEVEL. The kit has one extraction rule
+# set, so one SPEF serves every corner. Outside CI.
+HANDOFF = build/handoff
+
+handoff:
+	$(MAKE) views
+	$(MAKE) finish-response_checker
+	$(MAKE) abstract-response_checker
+	rm -rf $(HANDOFF)
+	for level in $(LEVELS); do \
+	  results=build/$$level/pnr/results/asap7/$$level/base; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*

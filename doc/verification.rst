@@ -55,8 +55,9 @@ Testbench
        the monitors for each beat, event word and transmit request
    * - Scoreboard
      - per lane, the expected event words in order; per connection, the
-       expected transmit requests in order; at the end of a run, every
-       counter register. A ``TPL_WRITE`` made while no window is waiting is
+       expected transmit requests in order; over all connections, the
+       request sequence number of every transfer on ``tx_``; at the end of
+       a run, every counter register. A ``TPL_WRITE`` made while no window is waiting is
        answered within 24 ``clk`` cycles, since *Script engine* writes it in
        the next free fetch slot
 
@@ -102,6 +103,14 @@ gives the event words in the order the lane makes them: closed fields in
 byte order, the verdict, and at the segment's end the open field's partial
 words and the unexpected-data word. A verdict looks up the step record and
 queues the transmit request of the next step, or ends the dialog.
+
+A transmit request carries the start flag of the way its step was entered:
+1 for a start command and 0 for step advance. The model keeps the request
+sequence number apart from the rest of the word, because only the order in
+which requests of different lanes transfer decides it. It counts every
+transfer on ``tx_`` from the core reset on, modulo 128, compares the count
+with bits 34:28 of the transfer, and then matches the rest of the word
+against its connection's expected requests.
 
 A transmit request that transfers moves its connection into the new step. A
 segment of a connection that is waiting for a transmit request may be checked
@@ -157,17 +166,34 @@ Runs
        segments, 14 for each connection. First three pairs per lane, each
        pair sending A, B, A, B while the other pairs wait for their
        transmit requests. Then two groups of three per lane sending A, B, C,
-       A, B, C.
+       A, B, C. Then the slot order, eight times: eight connections of
+       lane 0 take its eight slots with 4-byte segments, seven of them are
+       used again, a ninth connection arrives, and the one left out
+       returns last. Every segment is sent alone and lies inside the window
+       that its connection holds.
      - DR-2, DR-12, DR-13
      - every word matches. In each 600-cycle window a beat is offered in at
        least 95% of the cycles, at least 0.9968 of offered beats are taken
        (217.0 of 217.7 Gb/s), and at least two thirds of the segments return
        to a connection after one other (pairs) or two others (groups). Over
-       the run more than 80% of the segments switch connection
+       the run more than 80% of the segments switch connection. In the slot
+       order part ``WINDOWS`` counts exactly one window for the ninth
+       connection and one more when the connection left out returns, so
+       the ninth took the least recently used slot
    * - ``short``
-     - Three connections per lane in rotation with 16-byte segments.
+     - Three connections per lane in rotation with 16-byte segments. Then
+       16 connections per lane, three responses each, in segments of 1 to
+       64 bytes drawn at random, so that every segment finds its slot
+       reused and goes on from the context at the byte of a line where the
+       last one stopped. The 128-byte template has capture marks at bytes
+       29 and 31 of even lines and 28 and 30 of odd lines, and a masked
+       byte at 26 or 27, so flags of the wrong line change the result.
+       Then responses of 160 bytes without fields, cut so that every
+       segment stops 25 to 31 bytes into a window, each segment sent once
+       the lane is idle.
      - DR-4, DR-13
-     - every word matches; at least 0.9968 of offered beats taken
+     - every word matches; at least 0.9968 of offered beats taken; every
+       restarted response ends in pass or capture overflow
    * - ``captures``
      - Six connections per lane with 16-byte segments ending inside fields;
        five and six fields within one 64-byte segment; the same fields over
@@ -176,10 +202,13 @@ Runs
        to 6 and 0 to 4, one open across received byte 32 and either one
        empty, in one segment and split at byte 32; end marks at bytes 1 to
        40 of templates on lines 100 to 148 and steps 302 to 341, each
-       reached after a field of 0 to 7 bytes.
+       reached after a field of 0 to 7 bytes; capture marks at bytes 1 to
+       31 of a line and 0 to 6 of the next, on lines 152 to 213 and steps
+       351 to 381, each reached after a field of 0 to 7 bytes at byte 0.
      - DR-3
      - every word matches; no overflow on split fields; at least one
-       overflow, one field too long and one partial-capture word
+       overflow, one field too long and one partial-capture word; no
+       mismatch verdict
    * - ``backpressure``
      - Capture traffic with ``ev_ready`` low for 400 cycles, then random;
        random ``tx_ready``. Then a next step held by ``tx_ready`` and released
@@ -297,8 +326,8 @@ busy slot in 512 cycles, so at most one during the wait. The bound is
 cycle. At full rate the four lanes need a window every cycle, so a lost slot
 is never made up while the traffic lasts, and each write 512 cycles after the
 last adds one more cycle until the lanes' four-request limit holds the queues.
-The ``loading`` run shows this: the largest latency is 7 in the 3,000 cycles
-before the loading and 14 while the twelve lines are written, with ingress
+The ``loading`` run shows this: the largest latency is 8 in the 3,000 cycles
+before the loading and 15 while the twelve lines are written, with ingress
 still at 217.5 Gb/s.
 
 Checking the bench
@@ -356,6 +385,25 @@ built outside the repository:
        top-level draw)
      - ``axi`` fails at the first carry: ``INGRESS_BEATS`` reads 98,304
        where 32,768 is expected
+   * - request sequence number
+     - a copy of the RTL with the engine's sequence counter held at its
+       reset value
+     - ``workload`` and ``errors`` fail from the second request on
+       ("carries sequence number 0, expected 1")
+   * - sequence number modulo 128
+     - a copy of the RTL whose counter returns to 0 after 126
+     - ``workload`` fails at the 128th request; ``errors``, with fewer than
+       127 requests, passes
+   * - start flag
+     - a copy of the RTL that sends bit 35 as 0 for every request
+     - ``workload`` and ``errors`` fail on the first request of every
+       start command
+   * - flags of the line written back by a segment that stops inside a
+       line, in ``short``
+     - a copy of the RTL with the start-byte test of the comparator's head
+       part inverted (lane mutant 21)
+     - ``short`` fails with 454 errors in the restarted responses, where
+       it passed before the restart part was added
 
 Running
 -------
@@ -368,8 +416,11 @@ runs.
 Results
 -------
 
-The results below are for the RTL of commit ff93c4a, unchanged up to
-commit 4047f83 on which they were run, and this bench.
+The results below are for the RTL of commit a671712, the frozen RTL, and the
+bench of commit 8ee25b5. The sign-off command's figures come from the runs
+``bench-check_lane``, ``bench-script_engine`` and ``bench-response_checker``
+(``--only lock,design,bench,mutants,coverage``, three jobs each), made on
+that commit.
 
 .. list-table:: Runs against the RTL
    :header-rows: 1
@@ -387,17 +438,11 @@ commit 4047f83 on which they were run, and this bench.
      - not run
      - pass
 
-``event_merge`` first failed on one check in all four lanes:
-``MAX_WINDOW_LATENCY`` of a response alone in its lane read 6, where
-*Outstanding windows* of the specification gives 7 without contention. The
-lane took its request age less 2, and the age is 0 in the cycle in which
-``tpl_req_valid`` is high, so the register read one cycle low. The lane now
-takes the age less 1 (commit 5cda66f), and every run passes in Verilator on
-that commit; the four-state results above are from the commit before it.
-``both_resets``
-in Verilator starts from the random state of its plusargs. The twelve runs
-take 18 s together in Verilator, of which ``workload`` takes 5.6 s and
-``axi`` 5.5 s.
+``both_resets`` in Verilator starts from the random state of its plusargs.
+The twelve runs take 19 s together in Verilator, of which ``workload`` takes
+5.3 s and ``axi`` 5.4 s. The sign-off command's bench check passes at all
+three levels, in 366 s for the lane, 379 s for the engine and 394 s for the
+top.
 
 .. list-table:: Figures of ``workload``
    :header-rows: 1
@@ -415,25 +460,23 @@ take 18 s together in Verilator, of which ``workload`` takes 5.6 s and
      - 4
      - at most 6
 
-In ``loading`` the largest window latency is 7 before the loading, 14 while
-the lines are written and 6 after it, with 217.54 Gb/s during the loading and
+In ``loading`` the largest window latency is 8 before the loading, 15 while
+the lines are written and 7 after it, with 217.54 Gb/s during the loading and
 every ``TPL_WRITE`` answered within 390 cycles. In ``alternate`` every
 segment switches connection, all 600 cycles of each window offer a beat, and
 every offered beat is taken. 1,008 segments return to a connection after one
-other and 1,056 after two others, of 2,688.
+other and 1,056 after two others, of 2,688. In ``short`` the 192 restarted
+responses end in 63 passes and 129 capture overflows, because a segment of
+up to 64 bytes can hold more than two of the template's eight fields.
 
 Mutants
 ~~~~~~~
 
-The mutant check of the sign-off command (``--only lock,design,bench,mutants``)
-was run at each level on commit 5cda66f with the whole bench, with which
-every run passes with no mutant on. The top and the engine meet both bars.
-The lane misses the bar over all modules, and its survivors stand in the
-pending list. The survivor table below is from an earlier run on commit
-4047f83 with the bench less the lone-response latency check; the first
-table gives both runs.
+The mutant check of the sign-off command was run at each level in the runs
+named under *Results*, with the whole bench, with which every run passes
+with no mutant on. Every level meets both bars.
 
-.. list-table:: Mutants, whole bench, commit 5cda66f
+.. list-table:: Mutants, whole bench, commit 8ee25b5
    :header-rows: 1
 
    * - Level
@@ -442,43 +485,25 @@ table gives both runs.
      - Time
    * - ``response_checker``
      - 26 of 30; bar 26
-     - 17 of 20; bar 14
-     - 454 s
+     - 18 of 20; bar 14
+     - 1,230 s
    * - ``check_lane``
-     - 23 of 30; bar 26, not met
-     - met; bar 14
-     - 237 s
+     - 27 of 30 (1 more proved equivalent); bar 26
+     - 16 of 20 (1 more proved equivalent); bar 14
+     - 785 s
    * - ``script_engine``
-     - 29 of 30; bar 26
-     - 17 of 20; bar 14
-     - 150 s
+     - 29 of 30 (1 more proved equivalent); bar 26
+     - 17 of 20 (1 more proved equivalent); bar 14
+     - 523 s
 
-.. list-table:: Mutants, bench without the lone-response latency check
-   :header-rows: 1
-
-   * - Level
-     - All modules
-     - Control logic
-     - Time
-   * - ``response_checker``
-     - 26 of 30 (24 failed, 2 hung); bar 26
-     - 17 of 20 (14 failed, 3 hung); bar 14
-     - 457 s
-   * - ``check_lane``
-     - 22 of 30; bar 26
-     - 14 of 20; bar 14
-     - 258 s
-   * - ``script_engine``
-     - 29 of 30; bar 26
-     - 17 of 20; bar 14
-     - 170 s
-
-Against the draw of the last bench, the counter carries of ``axi`` catch the
-inverted bit 15 of ``INGRESS_BEATS``; the end marks of ``captures`` catch two
-end-mark selects of the lane's comparator; lines from 128 on and steps from
-256 on catch the template and step memories of the engine's upper halves;
-and start commands among the verdicts of ``loading`` catch a verdict taken
-beside a start command.
+Against the draw of the bench before these runs, the lane's capture-mark
+select is caught by the capture marks of ``captures``, the B-window wait by
+the segments of ``short`` that stop 25 to 31 bytes into a window, the
+start-byte test of the head part by the restarts of ``short``, and the age
+of the slot order by the slot order part of ``alternate``. Each of these
+checks was seen to fail in this way, which is how it was checked. The slot
+order part also catches a look-up mutant of the top's draw that survived
+before.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -505,47 +530,85 @@ beside a start command.
        then fill the eight entries without overflow; only ``ev_valid``
        timing changes, which the interface leaves free
    * - top, control
-     - ``lane_context`` of lane 3: slot 5 look-up inverted;
-       ``lane_context`` of lane 1: slot 4 write-back compare stuck at 0
-     - slots are kept longer or reused in another order, which moves the
-       window latency by up to three cycles within its bound and changes no
-       word
-   * - top, control
-     - ``lane_registers`` of lane 2: bit 11 of the upper half of
+     - ``lane_context`` of lane 3: the look-up's slot vector inverted;
+       ``lane_registers`` of lane 2: bit 11 of the upper half of
        ``SEGMENTS`` stuck at 1
-     - needs 65,536 segments in one lane; one lane takes a segment every
-       four cycles, so 262,000 cycles, beyond the run time
+     - slots are kept longer or reused in another order, which moves the
+       window latency within its bound and changes no word; the counter
+       needs 65,536 segments in one lane, beyond the run time
    * - lane, all
-     - ``lane_fetch``: bit 0 of the request age inverted in the latency
-     - the register of a lone window reads 7 instead of 6, which the
-       lone-response check would catch only on a register that reads the
-       specification's 7
+     - ``lane_fetch``: the free test of pool entry 11, bit 0 inverted
+     - entry 11 then never looks free, so the pool works with 11 entries.
+       The counted free entries still include it, and kept windows are
+       given back a little earlier, which costs a refetch and no word
    * - lane, all
-     - ``lane_context``: slot-idle compare, a read stage reset value, the
-       age of the look-up order; ``lane_fetch``: the free test of pool
-       entry 11; ``lane_compare``: B-window wait
-     - pool and slot use; no run fills the pool or delays a second window
-       beyond its need
+     - ``lane_context``: bit 2 of slot 6's queued count stuck at 0 in its
+       idle test
+     - the test only lets the pool give back the slot's kept windows while
+       4 to 7 of its segments are queued and none is in the pipeline; the
+       stream then refetches from the slot's own position, so only the
+       window count changes, in a state that no run reaches
    * - lane, all
-     - ``lane_compare``: a capture-mark select stuck at 0, the start-byte
-       test of the head part inverted
-     - not reached: the capture marks are not placed at every byte and word
-       alignment as the end marks are, and no segment starts a stream at a
-       byte other than 0 where the head part decides
+     - ``lane_context``: reset value of the second read stage of bank 0
+       set to 1
+     - the first cycle after reset then returns a read into a slot that is
+       not valid, during the context clear, and the slot is marked
+       unread again when it is allocated; no output can show it
    * - engine, all
      - ``engine_steps``: a staged step record that has waited never blocks
        step advance
      - the record is written when the verdict burst ends, and the
        interface bounds no ``STEP_WRITE`` response
 
-The partitions' remaining control survivors (six in the lane, three in the
+The partitions' remaining control survivors (four in the lane, three in the
 engine) are within the bar and have no test.
+
+Coverage
+~~~~~~~~
+
+The coverage check of the sign-off command was run at each level in the runs
+named under *Results*, with the whole bench. It is part of ``make bench``
+and so of CI. No exclusion is needed, so no configuration has a
+``[[coverage.exclude]]`` entry and the RTL switches coverage off nowhere.
+
+.. list-table:: Coverage, whole bench, commit 8ee25b5
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Bar
+   * - ``response_checker``
+     - 100% (1,790 of 1,790)
+     - 99.86% (690 of 691)
+     - 90%
+   * - ``check_lane``
+     - 100% (1,180 of 1,180)
+     - 99.75% (404 of 405)
+     - 90%
+   * - ``script_engine``
+     - 100% (285 of 285)
+     - 100% (134 of 134)
+     - 90%
+
+.. list-table:: Not reached
+   :header-rows: 1
+
+   * - Place
+     - What it needs
+   * - ``lane_fetch`` line 356: a window that arrives for an entry that a
+       stream reset dropped after its request (the only branch not reached,
+       at the lane and at the top)
+     - a slot given up or restarted while one of its windows is still on
+       its way, which needs a window requested beyond the bytes consumed
+       and delayed past the end of its segment
 
 Not checked
 -----------
 
 The bench does not check ``WINDOW_WAIT``, the exact count of ``WINDOWS``
-(only that it is not zero after traffic), ``scan_out``, or that
+outside the slot order part of ``alternate`` (elsewhere only that it is not
+zero after traffic), ``scan_out``, or that
 ``seg_ready`` is made from registers alone. The lane counters are not taken
 past 65,535, nor the engine's counters past 65,535, since that needs more
 events in one lane or engine counter than a run's time allows. It does not rewrite a line or
