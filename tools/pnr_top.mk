@@ -148,3 +148,22 @@ image-response_checker: def-response_checker
 ir-response_checker:
 	$(top_flow) run RUN_SCRIPT=$(TOP_ROOT)/flow/response_checker/ir_estimate.tcl \
 	  RUN_LOG_NAME_STEM=$(TOP_STAGE)_ir TOP_STAGE=$(TOP_STAGE)
+
+# The top's own views for the chip, a LEF and one Liberty model a corner from
+# the routed database, each corner in a session of its own and from an SDC
+# without the driving cell. The kit's corners are slow and fast.
+TOP_VIEWS = $(TOP_ROOT)/build/response_checker/abstract
+
+.PHONY: abstract-response_checker
+abstract-response_checker:
+	rm -rf $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS)
+	grep -v '^ *set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS)/response_checker_views.sdc
+	for corner in slow fast; do \
+	  $(top_flow) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_STAGE=6_final ABSTRACT_SDC=$(TOP_VIEWS)/response_checker_views.sdc \
+	    ABSTRACT_DIR=$(TOP_VIEWS) > /dev/null || exit 1; \
+	  ! grep -E '^(\[ERROR|Error)' $(TOP_LOGS)/abstract_$$corner.log || exit 1; \
+	  test -s $(TOP_VIEWS)/response_checker_$$corner.lib || exit 1; \
+	done
+	test -s $(TOP_VIEWS)/response_checker.lef
