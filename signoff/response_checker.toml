@@ -25,6 +25,8 @@ lib = { slow = "build/script_engine/abstract/script_engine_slow.lib", typical = 
 
 [files]
 synth = "build/response_checker/synth/response_checker.v"
+def = "build/response_checker/pnr/results/asap7/response_checker/base/6_final.def"
+gds = "build/response_checker/pnr/results/asap7/response_checker/base/6_final.gds"
 
 # scan flip-flops and chains are added in the layout, so the netlists compare
 # in functional mode
@@ -33,6 +35,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+# the chain of the top's own flip-flops changes clock branch once
+[[allow]]
+what = "latch"
+names = ["scan_lockup_1"]
+reason = "lockup latch where the top's scan chain 1 changes between the core branch and the AXI clock gate's branch, inserted by the scan stitch"
+
+# registers are word aligned, so the address's byte bits are not decoded
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is 32 bits wide and word aligned, so address bits 1:0 select no register"
+
+# both resets enter through the reset synchronizers of u_reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset input, taken by a two-stage synchronizer on clk, whose output alone resets the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_reset.u_axi_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous AXI reset input, taken by a two-stage synchronizer on clk, whose output alone resets the AXI slave"
 
 [[mode]]
 name = "func"

@@ -185,6 +185,16 @@ foreach bit {0 1} {
       error "scan: scan_out\[$bit\] is driven by something other than a tie cell"
     }
     $scan_out disconnect
+    # The tie net keeps the port's name, which a reader of the DEF takes for
+    # the port itself, so that the tie cell and the chain would drive it both.
+    if { [llength [$tied getITerms]] == 1 } {
+      odb::dbInst_destroy $driver
+    }
+    if { [llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0 } {
+      odb::dbNet_destroy $tied
+    } else {
+      $tied rename "scan_out_tie_$bit"
+    }
   }
   set buffer [port_buffer $block $scan_out $port_buffer_master]
   [$buffer findITerm A] connect $net
