@@ -30,7 +30,7 @@ TARGETS_LIBS_response_checker = $(TARGETS_SLOW_LIBS) $(PARTITION_SLOW_LIBS)
 # and SDC_LEVEL on the command line replace
 TARGETS_PLACED_STAGE_check_lane = 3_place
 TARGETS_PLACED_STAGE_script_engine = 3_place
-TARGETS_PLACED_STAGE_response_checker = 3_6_place_repair_timing
+TARGETS_PLACED_STAGE_response_checker = 3_place
 targets_placed_def = $(or $(PLACED_DEF_$(1)),$(TARGETS_ROOT)/build/$(1)/pnr/results/asap7/$(1)/base/$(TARGETS_PLACED_STAGE_$(1)).def)
 targets_final_def = $(or $(FINAL_DEF_$(1)),$(TARGETS_ROOT)/build/signoff/$(1)/layout/final.def)
 targets_spef = $(or $(SPEF_$(1)),$(TARGETS_ROOT)/build/signoff/$(1)/parasitics/SS.spef)
@@ -71,6 +71,14 @@ targets:
 define targets_level
 
 .PHONY: targets-utilization-$(1)-placed targets-utilization-$(1)-final targets-slvt-$(1) targets-clock-tree-$(1)
+
+# the placed DEF is written from the placed database unless one is given
+.PHONY: targets-placed-def-$(1)
+targets-placed-def-$(1):
+	$$(if $$(PLACED_DEF_$(1)),,$$(MAKE) --no-print-directory -f $$(TARGETS_ROOT)/tools/$$(if $$(filter $(1),$$(TARGETS_PARTITIONS)),pnr.mk,pnr_top.mk) \
+	  def-$(1) TOP_STAGE=$$(TARGETS_PLACED_STAGE_$(1)))
+
+targets-utilization-$(1)-placed: targets-placed-def-$(1)
 
 targets-utilization-$(1)-placed targets-utilization-$(1)-final: targets-utilization-$(1)-%:
 	@$$(call targets_check,utilization,utilization-$(1)-$$*,LEF_FILES="$$(TARGETS_LEFS_$(1))" \
