@@ -9,6 +9,11 @@ PNR_THREADS ?= 3
 PNR_TOOL ?= $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
 
+# Hold margin of the repair on the routed layout: the routed engine's last
+# flow report gave a scan input port +1.0 ps at FF and +1.6 ps at SS, and
+# sign-off -1.9 and -5.5 ps on the same path.
+PNR_ROUTED_HOLD_MARGIN = 15
+
 # the platform's list, which the design's configuration cannot extend, plus
 # DFFHQx4, which has no scan twin, and the cells that scan must not meet
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DFFASR* ICG*
@@ -27,6 +32,8 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(call pnr_sdc,$(1)) \
   NUM_CORES=$(PNR_THREADS) \
   DONT_USE_CELLS="$(PNR_DONT_USE)" \
+  POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/post_route_repair.tcl \
+  ROUTED_HOLD_MARGIN=$(PNR_ROUTED_HOLD_MARGIN) \
   -o $(call pnr_results,$(1))/1_2_yosys.v \
   -o $(call pnr_results,$(1))/1_2_yosys.sdc
 
@@ -56,7 +63,7 @@ netlist-$(1):
 	@mkdir -p $(call pnr_results,$(1))
 	@if ! cmp -s $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v || \
 	    ! cmp -s $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc || \
-	    test -n "$$$$(find $(PNR_ROOT)/flow/common $(PNR_ROOT)/flow/$(1) -newer $(call pnr_results,$(1))/1_synth.odb 2> /dev/null)" || \
+	    test -n "$$$$(find $(PNR_ROOT)/flow/common $(PNR_ROOT)/flow/$(1) $(PNR_ROOT)/tools/pnr.mk $(PNR_ROOT)/tools/post_route_repair.tcl -newer $(call pnr_results,$(1))/1_synth.odb 2> /dev/null)" || \
 	    ! test -e $(call pnr_results,$(1))/1_synth.odb; then \
 	  cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v; \
 	  cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; \

@@ -34,7 +34,7 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   LANE_VIEWS=$(LANE_VIEWS) ENGINE_VIEWS=$(ENGINE_VIEWS) \
   CTS_ARGS="$(TOP_CTS_ARGS)" \
-  POST_DETAIL_ROUTE_TCL=$(TOP_ROOT)/tools/pnr_top_post_route.tcl \
+  POST_DETAIL_ROUTE_TCL=$(TOP_ROOT)/tools/post_route_repair.tcl ROUTED_HOLD_MARGIN=10 \
   -o $(TOP_RESULTS)/1_2_yosys.v \
   -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -54,7 +54,7 @@ netlist-response_checker:
 	@if ! cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || ! cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || \
 	    ! test -e $(TOP_RESULTS)/1_synth.odb || \
 	    test -n "$$(find $(TOP_ROOT)/flow/common $(TOP_ROOT)/flow/response_checker $(TOP_ROOT)/constraints/response_checker_shift.sdc \
-	      $(TOP_ROOT)/tools/pnr_top.mk $(TOP_ROOT)/tools/pnr_top_post_route.tcl \
+	      $(TOP_ROOT)/tools/pnr_top.mk $(TOP_ROOT)/tools/post_route_repair.tcl \
 	      $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) -newer $(TOP_RESULTS)/1_synth.odb 2> /dev/null)"; then \
 	  cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v; \
 	  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; \

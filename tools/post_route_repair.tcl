@@ -1,0 +1,23 @@
+# Hold is repaired once more on the routed layout with extracted parasitics,
+# in both modes, by laypnr's repair of a routed design, to the margin that
+# ROUTED_HOLD_MARGIN gives in ps. Without it the routed top kept under half of
+# the 12 ps margin of the earlier repairs at the fast corner, and the routed
+# script engine missed hold at sign-off by 5.5 ps on a scan input port, which
+# the flow's last report gave +1.0 ps. The port budgets are read again here,
+# so that they count from the routed clock tree's arrivals.
+if { ![info exists ::env(ROUTED_HOLD_MARGIN)] } {
+  error "post route repair: ROUTED_HOLD_MARGIN is not set"
+}
+set margin $::env(ROUTED_HOLD_MARGIN)
+set ::clock_tree_built 1
+set extraction [list -ext_model_file $::env(RCX_RULES)]
+
+read_sdc $::env(FLOW_SDC_FILE)
+repair_routed_timing -hold_margin $margin -extract_args $extraction
+
+read_sdc $::env(SHIFT_SDC_FILE)
+repair_routed_timing -hold_margin $margin -skip_design -extract_args $extraction
+
+read_sdc $::env(FLOW_SDC_FILE)
+report_worst_slack -max
+report_worst_slack -min
