@@ -11,8 +11,11 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # Hold margin of the repair on the routed layout: the routed engine's last
 # flow report gave a scan input port +1.0 ps at FF and +1.6 ps at SS, and
-# sign-off -1.9 and -5.5 ps on the same path.
-PNR_ROUTED_HOLD_MARGIN = 15
+# sign-off -1.9 and -5.5 ps on the same path. At 15 ps the lane took 725
+# buffers and kept +0.7 ps of setup, so 10; in functional mode only, whose
+# worst hold paths are those of shift mode too.
+PNR_ROUTED_HOLD_MARGIN = 10
+PNR_ROUTED_HOLD_MODES = func
 
 # the platform's list, which the design's configuration cannot extend, plus
 # DFFHQx4, which has no scan twin, and the cells that scan must not meet
@@ -33,7 +36,7 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(PNR_THREADS) \
   DONT_USE_CELLS="$(PNR_DONT_USE)" \
   POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/post_route_repair.tcl \
-  ROUTED_HOLD_MARGIN=$(PNR_ROUTED_HOLD_MARGIN) \
+  ROUTED_HOLD_MARGIN=$(PNR_ROUTED_HOLD_MARGIN) ROUTED_HOLD_MODES=$(PNR_ROUTED_HOLD_MODES) \
   -o $(call pnr_results,$(1))/1_2_yosys.v \
   -o $(call pnr_results,$(1))/1_2_yosys.sdc
 

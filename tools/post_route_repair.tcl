@@ -15,8 +15,15 @@ set extraction [list -ext_model_file $::env(RCX_RULES)]
 read_sdc $::env(FLOW_SDC_FILE)
 repair_routed_timing -hold_margin $margin -extract_args $extraction
 
-read_sdc $::env(SHIFT_SDC_FILE)
-repair_routed_timing -hold_margin $margin -skip_design -extract_args $extraction
+# The shift round sees only shift mode's setup, which has nanoseconds to
+# spare, so its buffers may cost functional setup: on the lane its 124 took
+# functional setup from +0.7 to -62.8 ps. ROUTED_HOLD_MODES leaves it out.
+if { [info exists ::env(ROUTED_HOLD_MODES)] && "shift" ni $::env(ROUTED_HOLD_MODES) } {
+  puts "post route repair: functional mode only"
+} else {
+  read_sdc $::env(SHIFT_SDC_FILE)
+  repair_routed_timing -hold_margin $margin -skip_design -extract_args $extraction
+}
 
 read_sdc $::env(FLOW_SDC_FILE)
 report_worst_slack -max
