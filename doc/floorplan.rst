@@ -730,6 +730,32 @@ kept. With these outlines the top's relations give a = 142.992 + 30.24 =
 engine takes 81.648 x 244.08 um of the quarter below lanes 0 and 1, and
 where it stands there is the top floorplan's choice.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen at commit a671712, the last change to ``rtl/``, and the
+outlines below are frozen with it. They are the outlines derived above from
+the measured areas at the starting utilizations (54% lane, 52% engine) and
+the top's relations of *Outline*. Every level of the first full pass was
+laid out in them and run through the sign-off command.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - check lane (placed four times)
+     - 142.992 x 142.56 um
+   * - script engine
+     - 81.648 x 244.08 um
+   * - top bounding box
+     - 346.464 x 591.84 um (205,051 um2)
+   * - notch, the bounding box's northeast quarter
+     - 173.232 x 295.92 um, from x = 173.232 and y = 295.92 to the
+       northeast corner
+   * - L (bounding box less the notch)
+     - 153,788 um2
+
 Check lane
 ~~~~~~~~~~
 

@@ -646,10 +646,11 @@ chain. Every bit must leave at ``scan_out`` exactly the chain's length later,
 inverted when the length is odd, because every stage drives only its
 inverted output. The check fails on any wrong bit, on a chain order with a
 gap or an unknown chain, on a missing database, netlist, chain order or cell
-model, on a build error, and on a run longer than 120 seconds. The top can be
-added with ``SCAN_CHECK_LEVELS``, and then also reads its partitions'
-netlists; its chains are not stitched yet, so it fails for want of a chain
-order.
+model, on a build error, and on a run longer than 120 seconds.
+``make scan-check-response_checker`` checks the top's twelve chains: its
+own two from its chain order, and each partition's chains in the
+partition's own order under the top's scan port that feeds them, from the
+partitions' netlists of their own runs of the check.
 
 .. list-table:: Scan shift on the placed partitions
    :header-rows: 1
@@ -669,6 +670,23 @@ order.
      - 5,240
      - pass
      - 19 s
+
+.. list-table:: Scan shift on the routed databases (``6_final``), commit ce83f40
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Result
+   * - ``check_lane``
+     - 2, of 6,396 stages each
+     - pass
+   * - ``script_engine``
+     - 2, of 1,314 and 1,313 stages
+     - pass
+   * - ``response_checker``
+     - 12: the top's own 2 of 1,741 stages each (one with a lockup
+       latch), the engine's 2 and the 8 of the four lanes
+     - pass
 
 The databases were those in the working tree, with the clock gates' test
 enable joined to ``scan_en``. The time is mostly the model build. Copies of
@@ -692,5 +710,5 @@ with ``SCAN_CHECK_NETLIST`` and all failed:
 The check does not show that the order in ``scan_chains.txt`` is the order of
 the netlist's connections, only each chain's length and polarity from end to
 end. It does not check that every scan flip-flop other than the spares is on
-a chain, the capture cycle, or shift timing at 100 MHz. The top and the
-routed or final databases were not run.
+a chain, the capture cycle, or shift timing at 100 MHz; shift timing is
+left to the sign-off command's ``shift`` mode.

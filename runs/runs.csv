@@ -36,3 +36,7 @@ check_lane-place-10,check_lane,place repair,68.1,0.0,-9.0,,,,55.8
 top-place-2,response_checker,place repair,127.5,0.0,5.0,,,2777.0,67.8
 top-cts-1,response_checker,clock tree,57.1,0.0,12.0,,,2932.4,67.9
 top-route-1,response_checker,detail route,74.2,0.0,12.3,3,580,3527.4,68.3
+check_lane-signoff-3,check_lane,sign-off,29.3,0.0,0.6,,0,9441.0,62.3
+script_engine-signoff-2,script_engine,sign-off,39.8,0.0,-5.5,,0,2108.7,54.9
+script_engine-signoff-3,script_engine,sign-off,6.0,0.0,21.7,,0,2104.4,54.9
+check_lane-signoff-4,check_lane,sign-off,7.8,0.0,11.0,,0,9441.6,62.3
