@@ -21,6 +21,12 @@ FLOW_HOME ?= /opt/orfs/flow
 # the partitions' list, given on the command line because the platform sets its own
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DFFASR* ICG*
 
+# Setup margin of the repair on the routed top: flat timing read lane 1's
+# scan_out path to scan_out[6] 19 ps later than the top's flow did through
+# the lane's view (-4.5 against +14.9 ps), and the next paths have over
+# 100 ps.
+TOP_ROUTED_SETUP_MARGIN = 40
+
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it
 TOP_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -max_skew 25
 
@@ -35,6 +41,7 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LANE_VIEWS=$(LANE_VIEWS) ENGINE_VIEWS=$(ENGINE_VIEWS) \
   CTS_ARGS="$(TOP_CTS_ARGS)" \
   POST_DETAIL_ROUTE_TCL=$(TOP_ROOT)/tools/post_route_repair.tcl ROUTED_HOLD_MARGIN=10 \
+  ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) \
   -o $(TOP_RESULTS)/1_2_yosys.v \
   -o $(TOP_RESULTS)/1_2_yosys.sdc
 

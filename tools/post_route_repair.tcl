@@ -9,11 +9,16 @@ if { ![info exists ::env(ROUTED_HOLD_MARGIN)] } {
   error "post route repair: ROUTED_HOLD_MARGIN is not set"
 }
 set margin $::env(ROUTED_HOLD_MARGIN)
+# setup slack to aim for in the functional round, in ps; none unless given
+set setup_margin 0
+if { [info exists ::env(ROUTED_SETUP_MARGIN)] } {
+  set setup_margin $::env(ROUTED_SETUP_MARGIN)
+}
 set ::clock_tree_built 1
 set extraction [list -ext_model_file $::env(RCX_RULES)]
 
 read_sdc $::env(FLOW_SDC_FILE)
-repair_routed_timing -hold_margin $margin -extract_args $extraction
+repair_routed_timing -hold_margin $margin -setup_margin $setup_margin -extract_args $extraction
 
 # The shift round sees only shift mode's setup, which has nanoseconds to
 # spare, so its buffers may cost functional setup: on the lane its 124 took
