@@ -384,9 +384,10 @@ Bumps
 The flip-chip bumps stand on a checkerboard of pitch p over the L, VDD where
 the column and row numbers add up even, so that each net has one bump in
 every 2p\ :sup:`2`. A bump's centre lies between a VDD and a VSS strap of M9,
-and its 16 um pad meets one M9 strap of its own net. Those straps, at three
-points 5.4 um apart under the pad, are the grid's sources for sign-off, and
-the bump centres are the sources of the drop analysis. No bump stands over
+and its 16 um pad meets one M9 strap of its own net along the pad's whole
+height. Ten strap-wide squares edge to edge along that strap under the pad
+are the grid's sources for sign-off, and the bump centres are the sources of
+the drop estimate. No bump stands over
 the notch or less than half a pad from the die edge.
 
 The pitch is derived from the drop of a sheet fed at a lattice of points.
@@ -404,7 +405,9 @@ to half of the top's 10.5 mV, leaving the rest for the vias down to the
 partitions' M6, the top's rails and a workload more active than the
 estimate. A pitch of 54 um gives 5.8 mV by the formula, and about twice that where a
 lane borders the notch or the die edge, which have no bumps beyond them. A
-pitch of 43.2 um, four M9 pitches, gives 3.0 mV, and it was chosen.
+pitch of 43.2 um, four M9 pitches, gives 3.0 mV, and it was chosen for the
+first plan. The routed top's sign-off then read more (below), and the pitch
+is now 32.4 um, three M9 pitches.
 
 .. list-table:: Static drop of the top's grid, estimate
    :header-rows: 1
@@ -468,6 +471,18 @@ partition's own power instead. The flow writes the sign-off sources to
 ``bump_sources.toml`` in the results folder, and the ``[power]`` table of the
 top's sign-off configuration holds them for the present outline. A new
 outline moves the bumps and needs that table written again.
+
+The first whole sign-off run of the routed top (``response_checker-signoff-1``)
+read 1.66% on VDD and 1.48% on VSS against the top's 1.5%, at the nodes
+where the analysis puts the script engine's and the lanes' whole power
+(27.4 mW and 13.7 mW each, from their own sign-off runs). That is a third
+more power in the engine than the estimate gave it, and sign-off counts
+0.4 ohm per square on M7 to M9 and fed each bump at three points of its
+strap. Two changes followed. The sources now cover the pad's whole contact
+with its strap (ten squares in place of three points), and the pitch went
+from 43.2 to 32.4 um, which gives each net 67 or 68 bumps in place of 42.
+The grid itself is unchanged. The result is in
+``response_checker-signoff-2``.
 
 Clock trunk
 ~~~~~~~~~~~

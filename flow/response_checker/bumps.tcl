@@ -1,11 +1,12 @@
 source [file dirname [info script]]/outline.tcl
 
-# Flip-chip bumps sit on a 43.2 um checkerboard over the L, VDD where the column
+# Flip-chip bumps sit on a 32.4 um checkerboard over the L, VDD where the column
 # and row numbers add up even. Each bump lands between a VDD and a VSS strap of
-# M9, and its 16 um pad meets the M9 straps of its own net. Those straps, at
-# three points each under the pad, are the grid's power sources. The notch
-# belongs to the MAC and gets no bump. The pitch is derived in doc/floorplan.rst.
-set bump_pitch 43.2
+# M9, and its 16 um pad meets the M9 strap of its own net along the pad's
+# whole height, which the sources give as strap-wide squares edge to edge.
+# The notch belongs to the MAC and gets no bump. The pitch is derived in
+# doc/floorplan.rst.
+set bump_pitch 32.4
 set pad 16.0
 set supply 0.7
 
@@ -85,7 +86,7 @@ for { set i 0 } { $i < $columns } { incr i } {
     puts $vsrc($net) [format "%.3f, %.3f, %.1f, %.2f" $x $y $pad $supply]
     foreach strap $straps($net) {
       if { abs($strap - $x) < $half } {
-        foreach dy {-5.4 0 5.4} {
+        foreach dy {-7.2 -5.6 -4.0 -2.4 -0.8 0.8 2.4 4.0 5.6 7.2} {
           lappend points($net) [format {["M9", %.3f, %.3f]} $strap [expr { $y + $dy }]]
         }
       }
