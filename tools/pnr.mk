@@ -5,7 +5,7 @@
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 PNR_BUILD ?= $(PNR_ROOT)/build
 PNR_LEVELS += check_lane script_engine
-PNR_THREADS ?= 3
+PNR_THREADS ?= 4
 PNR_TOOL ?= $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
 
