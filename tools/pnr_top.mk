@@ -143,14 +143,15 @@ def-response_checker:
 	cd $(TOP_RESULTS) && TOP_STAGE=$(TOP_STAGE) $(TOP_TOOL) -exit -no_init -threads $(TOP_THREADS) \
 	  $(TOP_ROOT)/flow/response_checker/write_def.tcl
 
-# a picture wide enough to draw every cell, kept small by its palette
+# a picture wide enough to draw every cell, kept small by its palette and,
+# with IMAGE_SCALE (as 600x), by scaling
 TOP_IMAGE = $(or $(IMAGE_FILE),$(TOP_ROOT)/doc/images/response_checker_placed.png)
 image-response_checker: def-response_checker
 	cd $(TOP_ROOT) && QT_QPA_PLATFORM=offscreen $(top_flow) \
 	  OPENROAD_EXE=$(shell command -v openroad) run RUN_SCRIPT=$(TOP_ROOT)/flow/response_checker/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture DESIGN_DEF=$(TOP_RESULTS)/$(TOP_STAGE).def \
 	  IMAGE_FILE=$(TOP_IMAGE)
-	convert $(TOP_IMAGE) -colors 16 PNG8:$(TOP_IMAGE)
+	convert $(TOP_IMAGE) $(if $(IMAGE_SCALE),-resize $(IMAGE_SCALE)) -colors 16 PNG8:$(TOP_IMAGE)
 
 ir-response_checker:
 	$(top_flow) run RUN_SCRIPT=$(TOP_ROOT)/flow/response_checker/ir_estimate.tcl \
