@@ -120,17 +120,41 @@ flip-chip bumps on M9 inside its outline, with no supply pins on its edges.
 The block routes signals on M2 to M7, and chip signals must go around it,
 not over it. The static IR-drop limit of 2.5% per rail is counted from the
 bumps, so the package and bump drop are the chip's own. The bumps stand on a
-checkerboard of 43.2 um pitch with 16 um pads, none over the notch, as
-derived in *Specification of the response checker*, section *Floorplan*.
-That pitch rests on an estimate with stand-in partition abstracts and is
-confirmed only by the drop analysis of the finished block.
+checkerboard of 32.4 um pitch with 16 um pads, 67 for VDD and 68 for VSS,
+none over the notch (*Floorplan*, *Bumps*). The first plan's 43.2 um pitch
+gave 1.66% of drop at the top against its share of 1.5% in the routed
+block's first sign-off run, and the pitch was tightened for that reason.
 
 Scan
 ~~~~
 
 The block has twelve scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``,
-stitched in the layout, with ``scan_en`` high for the whole of a shift. The
-chain lengths are open until the chains are stitched.
+stitched in the layout, with ``scan_en`` high for the whole of a shift.
+
+.. list-table:: Scan chains of the frozen design
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Length
+   * - 1:0
+     - top's own flip-flops
+     - 1,741 each; chain 1 has one lockup latch where it changes between
+       the core branch and the AXI clock gate's branch
+   * - 3:2
+     - script engine
+     - 1,314 and 1,313
+   * - 11:4
+     - check lanes 0 to 3, two chains each
+     - 6,396 each
+
+Every partition chain runs from the top's ``scan_in`` port straight to the
+partition and back to the top's ``scan_out`` port, through buffers only.
+A full load takes 6,396 shift cycles, 64.0 us at 100 MHz. Every stage drives
+its next stage from its inverted output, so a chain of odd length inverts
+its data. The chain lengths are those of the routed databases of commit
+5873636, on which the project's shift check passed for all twelve chains
+(*Verification of the response checker*, *Scan shift check*).
 
 Eight instances
 ~~~~~~~~~~~~~~~
@@ -138,10 +162,13 @@ Eight instances
 All eight instances use the same views. Each needs its own MAC in its notch,
 its own event, transmit and AXI4-Lite connections, and its own 16-bit
 address window on the chip's interconnect. The clock may be shared, and the
-resets may be shared or per port. The power of one instance was estimated at
-102.7 mW in the placement run ``top-standin-place-5``, with stand-in
-abstracts and an activity of 0.2. The measured power of one instance, and so
-of eight, is open.
+resets may be shared or per port. One instance draws 88.22 mW on the
+workload at the TT corner (run ``response_checker-signoff-2``): 13.66 mW
+for each lane and 27.44 mW for the engine from their own runs, and 6.14 mW
+for the top's own cells. Eight instances draw about 706 mW. The workload is
+the bench's ``workload`` run at 217.7 Gb/s of ingress; the memories count
+with the figures of the requirements (2 mW for each ``fakeram_256x128`` and
+1.2 mW for each other memory).
 
 Hand-off views
 --------------
@@ -176,11 +203,63 @@ budgets and the flat timing reports across both levels go with them for
 the block's own hierarchy. Each view is written from the routed database of
 its level. The Makefile builds the levels in stages from a clean checkout:
 ``synth-LEVEL``, then ``floorplan-``, ``place-``, ``cts-``, ``route-`` and
-``finish-`` for each partition, and the top is placed around the
-partitions' abstracts with ``place-response_checker``. The target that writes
-and collects the hand-off views is not in the Makefile yet. The late change
+``finish-`` for each partition, and the top is laid out around the
+partitions' abstracts with ``place-``, ``cts-``, ``route-`` and
+``finish-response_checker``. ``make handoff`` builds every level to GDS,
+writes the top's own LEF and Liberty views, and gathers each level's views
+in ``build/handoff/LEVEL``. The kit has one set of extraction rules, so one
+SPEF serves both corners. The late change
 keeps the lane's outline, pins and macro placement, so its views replace the
 frozen ones without any change to the chip's floorplan.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the whole block flat, one session for each mode
+and corner: each level's final netlist from its sign-off run, the top's
+extracted parasitics, and each partition instance's parasitics read by its
+instance path (``u_lane_0`` to ``u_lane_3`` from the lane's run, and
+``u_script_engine`` from the engine's), with the real clock trees of all
+levels. The constraints are flat variants of the top's
+(``constraints/response_checker_*_flat.sdc``); the target fails when they
+differ from the top's beyond the partitions' memory derates and the
+register that the port budgets count from. A session fails on a negative
+slack, on an unconstrained endpoint, on a net without parasitics where one
+is needed, or when it ends without a verdict; ``make flat-timing-check``
+shows each of these on a bad input.
+
+.. list-table:: Flat timing on the sign-off runs ``check_lane-signoff-4``, ``script_engine-signoff-3`` and ``response_checker-signoff-2`` (commit f7a626a)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup slack
+     - Hold slack
+     - Verdict
+   * - func, SS
+     - +29.3 ps
+     - +45.7 ps
+     - pass
+   * - func, FF
+     - +225.1 ps
+     - +18.3 ps
+     - pass
+   * - shift, SS
+     - +576.4 ps
+     - +45.7 ps
+     - pass
+   * - shift, FF
+     - +817.5 ps
+     - +18.3 ps
+     - pass
+
+No path misses, and no endpoint is unconstrained. The worst setup path is
+lane 1's last scan flip-flop of chain 0 through its port buffer and eight
+top buffers, upsized by the routed repair, to ``scan_out[6]`` on the south edge, against the 588 ps output
+budget; on the layout of the first whole top run the same path missed by
+4.5 ps, and the top's repair on the routed layout now aims setup at 40 ps.
+The worst hold paths are scan links of the top's own registers
+(``u_ingress``, ``u_event_merge``), at +18.3 ps at FF. Each session takes
+about 15 s on two threads and 1.3 GB.
 
 Open points
 -----------
@@ -191,18 +270,17 @@ Open points
    * - Item
      - State
    * - Outline of the block and of the notch
-     - 355.968 um x 600.48 um (notch 177.984 um x 300.24 um) with the
-       present partition outlines, derived again once the lane's RTL is
-       settled and fixed at RTL freeze
+     - frozen with the RTL: 346.464 um x 591.84 um, notch 173.232 um x
+       295.92 um in the northeast quarter (*Floorplan*, *Frozen outline*)
    * - Bump sites
-     - 43.2 um pitch from an estimate, sites final with the routed top
+     - 32.4 um checkerboard, 67 VDD and 68 VSS bumps, from the drop
+       analysis of the routed block; the chip's bump map must take them
    * - Power per instance, and for eight
-     - estimate only (102.7 mW per instance), measured power open
-   * - Hand-off target in the Makefile
-     - not written yet
+     - measured on each level's own workload at TT (see *Eight instances*)
+   * - Hand-off views
+     - ``make handoff``; not run in this form, its parts were run one by
+       one (views of each level, the top's views, the routed databases)
    * - Scan chain lengths and shift time
-     - open, after stitching
-   * - Liberty models, SPEF and timing figures
-     - not built yet
-   * - Sign-off of the frozen design and of the late change
+     - see *Scan*
+   * - Sign-off of the late change
      - not run yet

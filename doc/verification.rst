@@ -671,7 +671,7 @@ partitions' netlists of their own runs of the check.
      - pass
      - 19 s
 
-.. list-table:: Scan shift on the routed databases (``6_final``), commit ce83f40
+.. list-table:: Scan shift on the routed databases (``6_final``), commit 5873636
    :header-rows: 1
 
    * - Level
