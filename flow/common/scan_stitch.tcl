@@ -144,3 +144,7 @@ foreach part [halves $flops] bit {0 1} {
   puts "scan: chain $bit has [llength $order] flip-flops, from [lindex $order 0] to [lindex $order end]"
 }
 close $chain_file
+
+# the port buffers are new cells: their supply pins join the grid's nets now,
+# as every other cell's did when the grid was built
+global_connect
