@@ -47,8 +47,10 @@ early-script_engine: synth-script_engine
 early-response_checker: synth-response_checker
 	signoff run signoff/response_checker.toml --early build/response_checker/synth/response_checker.v
 
-# a partition's layout always starts from a current netlist
+# a layout always starts from a current netlist, which the netlist check of
+# each level's first stage compares
 $(foreach level,check_lane script_engine,$(eval floorplan-$(level) place-$(level) cts-$(level) route-$(level) finish-$(level): synth-$(level)))
+$(foreach level,$(LEVELS),$(eval netlist-$(level): synth-$(level)))
 
 # Every level from a clean checkout to GDS, then the sign-off command at each
 # level and the project's own checks. Outside CI. Each step runs even when an
