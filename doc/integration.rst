@@ -278,8 +278,8 @@ Open points
    * - Power per instance, and for eight
      - measured on each level's own workload at TT (see *Eight instances*)
    * - Hand-off views
-     - ``make handoff``; not run in this form, its parts were run one by
-       one (views of each level, the top's views, the routed databases)
+     - ``make handoff`` built every view from a clean checkout of commit
+       503b430; the routed layouts equal the signed-off ones
    * - Scan chain lengths and shift time
      - see *Scan*
    * - Sign-off of the late change
