@@ -43,3 +43,4 @@ check_lane-signoff-4,check_lane,sign-off,7.8,0.0,11.0,,0,9441.6,62.3
 top-route-2,response_checker,detail route,47.9,0.0,19.0,5,580,3489.5,68.2
 response_checker-signoff-2,response_checker,sign-off,77.4,0.0,18.3,,0,3218.5,87.2
 flat-timing-2,response_checker,flat timing,29.3,0.0,18.3,,,,
+check_lane-trial-hold15,check_lane,detail route,3.9,0.0,,,0,9071.6,60.1
