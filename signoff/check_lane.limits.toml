@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline frozen at RTL freeze: 142.992 x 142.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 20385.0

@@ -95,3 +95,8 @@ max = 12
 [[goal]]
 figure = "bench_max_context_loop_cycles"
 max = 6
+
+# outline frozen at RTL freeze: bounding box 346.464 x 591.84 um, notch in its northeast quarter
+[[goal]]
+figure = "die_area_um2"
+max = 205052.0

@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline frozen at RTL freeze: 81.648 x 244.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 19929.0
