@@ -68,7 +68,7 @@ signoff:
 	for level in check_lane script_engine response_checker; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
 	done; \
-	for check in $(addprefix scan-check-,$(LEVELS)) xcheck flat-timing targets; do \
+	for check in $(addprefix scan-check-,$(LEVELS)) xcheck flat-timing targets path-classes buffer-table; do \
 	  $(MAKE) $$check SCAN_CHECK_STAGE=6_final || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }

@@ -89,9 +89,21 @@ set config_response [get_ports {cfg_rsp_valid cfg_rsp_error cfg_rsp_rdata[*]}]
 set_output_delay {*}$outside -max $output_budget $config_response
 set_output_delay {*}$outside -min 0 $config_response
 
-# scan chains, which run to the south edge across the top, doc/budgets.rst
+# Scan chains, which run to the south edge across the top (Port budgets,
+# Scan ports). In functional mode scan_in carries no data, since scan_en is
+# low, but the ports keep a budget at the core clock instead of a false path:
+# scan_out follows the last flip-flop of its chain in functional operation,
+# so it is a live output, and the hold check at SI is the same as in shift
+# mode. The worst functional paths are reported with and without them.
 set scan_budget 941
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+
+# The top drives scan_in through its own port buffers and wires, which
+# arrive 20 ps or more after a partition's mean clock arrival at FF, so
+# scan_in keeps 15 ps of its hold outside (Port budgets, Scan ports). With
+# none, the chains' first flip-flops took hold delay at FF that the 941 ps
+# setup budget could not pay at SS.
+set scan_hold_budget 15
+set_input_delay {*}$outside -min $scan_hold_budget [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

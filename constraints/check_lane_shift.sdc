@@ -34,5 +34,8 @@ set outside [at_mean_arrival clk]
 # scan chains and all other ports, half the shift period outside
 set_input_delay {*}$outside -max 5000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+
+# scan_in keeps the hold budget of the functional mode, over the same wires
+set_input_delay {*}$outside -min 15 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

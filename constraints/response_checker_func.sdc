@@ -65,7 +65,10 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 set_output_delay {*}$core -max 588 [get_ports axi_clk_phase]
 set_output_delay {*}$core -min 0 [get_ports axi_clk_phase]
 
-# scan chains
+# Scan chains, with a budget at the core clock in functional mode rather than
+# a false path, for the reasons given in the partitions' constraints: scan_out
+# is a live output in functional operation, and the hold check at SI is the
+# same in both modes.
 set_input_delay {*}$core -max 588 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 588 [get_ports {scan_out[*]}]

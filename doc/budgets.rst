@@ -159,15 +159,40 @@ engine's ``tx_valid`` and ``tx_data`` is the wire across the west region, the
 port buffer and the specification's 470 ps, 51 + 35 + 470 = 556 ps, and
 ``tx_ready`` arrives after the same sum.
 
-Hold budgets are 0 at every partition port: each partition keeps its own
-hold with no help from the outside, and flat timing checks the paths across
-the edges.
+Hold budgets are 0 at every partition port but ``scan_in``: each partition
+keeps its own hold with no help from the outside, and flat timing checks the
+paths across the edges. ``scan_in`` keeps 15 ps outside, for the reason given
+under *Scan ports*.
 
 All four lanes share one set of budgets, set by the longest wire of each
 group.
 
 Scan ports
 ~~~~~~~~~~
+
+In functional mode ``scan_en`` is low and ``scan_in`` carries no data, yet
+the scan ports are timed at the core clock in that mode rather than cut by a
+false path. ``scan_out`` follows the last flip-flop of its chain in
+functional operation, so it is a live output, and the hold check at a scan
+flip-flop's SI pin is the same in both modes, since both use one clock and
+one tree. Their functional setup figures carry no data, so the worst
+functional paths are reported both with the scan ports and without them
+(section *Worst paths by class*).
+
+A chain's first flip-flop takes its SI from ``scan_in`` against the 941 ps
+setup budget and, with no hold budget, against an input that may change at
+the partition's mean clock arrival. With 5% OCV on both clock paths and the
+10 ps hold margin of the layout, that flip-flop needed about 30 ps of hold
+delay at FF, over 100 ps at SS, and the engine's path ended 7.8 to 12.7 ps
+short of setup at sign-off in two layouts. The top, however, drives every
+partition's ``scan_in`` from its own scan ports through its port buffers and
+wires. In the routed top of ``response_checker-signoff-2`` these inputs
+arrive at FF 20 ps (engine) to 104 ps (lane 1) after the partition's mean
+clock arrival, taken as the arrival at the partition's clock pin plus the
+mean insertion delay of its own routed tree at FF (156 ps in the lane, 176 ps
+in the engine). ``scan_in`` therefore keeps 15 ps of hold outside in both
+modes, 5 ps inside the smallest figure, and flat timing checks the whole
+path.
 
 A partition's ``scan_in`` and ``scan_out`` join the top's scan ports with no
 register in the top, and the top's scan ports keep 588 ps outside in the

@@ -52,7 +52,15 @@ sdc = ["constraints/check_lane_shift.sdc"]
 
 # scan ports, which run to the south edge across the top, doc/budgets.rst
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.015, 0.941]
+output_ns = [0.0, 0.941]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
 modes = ["func"]
 input_ns = [0.0, 0.941]
 output_ns = [0.0, 0.941]
@@ -65,6 +73,14 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.8]
 output_ns = [0.0, 0.8]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.015, 5.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -56,10 +56,16 @@ export SHIFT_SDC_FILE = $(subst _func.sdc,_shift.sdc,$(SDC_FILE))
 # 4.7 ps below the flow's final report (12.2 against 16.9 ps).
 export SETUP_SLACK_MARGIN = 15
 
-# Sign-off read the hold of the partitions' input ports 10 ps below the
-# flow's (+1.5 ps on the lane with a margin of 12), and hold inside a
-# partition reads 4 to 6 ps worse again in flat timing across the hierarchy.
-export HOLD_SLACK_MARGIN = 25
+# Hold margins by path class, in ps. Functional paths take 10, because hold
+# inside a partition reads 4 to 6 ps worse in flat timing across the
+# hierarchy than in the partition's own sign-off (flat-timing-2), and the
+# routed repair aims at the same 10. Scan links, repaired in shift mode only,
+# take 8: on the routed lane none of 12,764 links missed hold at zero margin
+# once its buffers were removed, the worst having +12.3 ps.
+export HOLD_SLACK_MARGIN = 10
+export SCAN_HOLD_SLACK_MARGIN = 8
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)post_global_route.tcl
+export SCAN_LINKS_TCL = $(FLOW_COMMON)scan_links.tcl

@@ -1,3 +1,5 @@
+hold_in_scan {links heads}
+
 # Both modes hold scan_en by case analysis, so the timer takes its buffer
 # tree as constant and no repair looks at it, while sign-off checks its slew
 # (350 ps against 320 at the routed lane's last x1 inverter). The tree is

@@ -68,7 +68,19 @@ proc output_net { block inst } {
 # the order of every chain, for the shift simulation
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 
-foreach part [halves $flops] bit {0 1} {
+# The chains split the flip-flops into a north and a south half, or, with
+# SCAN_CHAIN_SPLIT = x, into an east and a west half, so that both halves
+# reach the corner where the scan ports stand.
+proc chain_halves { flops } {
+  if { [info exists ::env(SCAN_CHAIN_SPLIT)] && $::env(SCAN_CHAIN_SPLIT) == "x" } {
+    set flops [lsort -integer -index 1 $flops]
+    set half [expr { [llength $flops] / 2 }]
+    return [list [lrange $flops $half end] [lrange $flops 0 [expr { $half - 1 }]]]
+  }
+  return [halves $flops]
+}
+
+foreach part [chain_halves $flops] bit {0 1} {
   set order [tour $part $die_right $column_width]
 
   set scan_in [$block findBTerm "scan_in\[$bit\]"]

@@ -49,8 +49,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-# sign-off read the lane's input-port hold 10 ps below the flow's timer
-export HOLD_SLACK_MARGIN = 20
+# Hold margins by path class, as in the partitions: 10 ps on functional
+# paths, which the repair on the routed top keeps in both modes once the port
+# budgets count from the routed tree, and 8 ps on scan links, repaired in
+# shift mode only.
+export HOLD_SLACK_MARGIN = 10
+export SCAN_HOLD_SLACK_MARGIN = 8
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)../common/post_detail_place.tcl
 
 # clock tree
@@ -63,7 +67,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # routing: the scan enable tree is repaired with scan_en free after global
 # routing, since case analysis hides its slew from the flow's repairs
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)../common/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)../common/post_global_route.tcl
+export SCAN_LINKS_TCL = $(TOP_FLOW_DIR)../common/scan_links.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)pre_final_report.tcl

@@ -4,16 +4,19 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+source [file dirname [info script]]/../common/scan_links.tcl
+hold_out_scan {links heads}
 repair_timing_helper
 detailed_placement
+hold_in_scan {links heads}
 
-# Shift mode, with scan_en at 1. The functional pass has kept the hold
-# margin wherever setup allowed it, and this pass sees no setup limit, so it
-# repairs only what misses hold outright.
+# shift mode, with scan_en at 1, for the scan links
 read_sdc $::env(SHIFT_SDC_FILE)
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0 -verbose
+hold_out_scan heads
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
 detailed_placement
+hold_in_scan heads
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -21,6 +21,11 @@ export IO_CONSTRAINTS = $(LEVEL_DIR)pins.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)post_global_place.tcl
 
+# The scan ports stand at the southeast corner. Split north and south, chain
+# 0 began and ended 107 um from its ports, in the middle of the block, and its
+# first flip-flop missed setup from scan_in by 8 ps at sign-off.
+export SCAN_CHAIN_SPLIT = x
+
 # floorplan targets, held by scripts/check_floorplan.tcl
 export STARTING_UTILIZATION = 52
 export MACRO_ORIENTATIONS = R0 MY

@@ -1,0 +1,2 @@
+source [file dirname [info script]]/scan_links.tcl
+hold_out_scan {links heads}
