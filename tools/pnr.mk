@@ -12,10 +12,10 @@ FLOW_HOME ?= /opt/orfs/flow
 # Hold margin of the repair on the routed layout: the routed engine's last
 # flow report gave a scan input port +1.0 ps at FF and +1.6 ps at SS, and
 # sign-off -1.9 and -5.5 ps on the same path. At 15 ps the lane took 725
-# buffers and kept +0.7 ps of setup, so 10; in functional mode only, whose
-# worst hold paths are those of shift mode too.
+# buffers and kept +0.7 ps of setup, so 10, for functional paths. The shift
+# round repairs the scan links alone, to SCAN_HOLD_SLACK_MARGIN.
 PNR_ROUTED_HOLD_MARGIN = 10
-PNR_ROUTED_HOLD_MODES = func
+PNR_ROUTED_HOLD_MODES = func shift
 
 # the platform's list, which the design's configuration cannot extend, plus
 # DFFHQx4, which has no scan twin, and the cells that scan must not meet
@@ -36,7 +36,7 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(PNR_THREADS) \
   DONT_USE_CELLS="$(PNR_DONT_USE)" \
   POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/post_route_repair.tcl \
-  ROUTED_HOLD_MARGIN=$(PNR_ROUTED_HOLD_MARGIN) ROUTED_HOLD_MODES=$(PNR_ROUTED_HOLD_MODES) \
+  ROUTED_HOLD_MARGIN=$(PNR_ROUTED_HOLD_MARGIN) ROUTED_HOLD_MODES="$(PNR_ROUTED_HOLD_MODES)" \
   -o $(call pnr_results,$(1))/1_2_yosys.v \
   -o $(call pnr_results,$(1))/1_2_yosys.sdc
 
@@ -59,18 +59,21 @@ define pnr_level
 .PHONY: netlist-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) step-$(1) check-$(1) def-$(1) image-$(1) ir-$(1) abstract-$(1)
 
 # a new netlist or SDC, or a changed setting or hook, restarts the level from
-# its first database
+# its first database; settings and hooks are compared by content
 netlist-$(1):
 	@test -s $(call pnr_netlist,$(1)) || { echo "no netlist at $(call pnr_netlist,$(1))"; exit 1; }
 	@test -s $(call pnr_sdc,$(1)) || { echo "no constraints at $(call pnr_sdc,$(1))"; exit 1; }
 	@mkdir -p $(call pnr_results,$(1))
-	@if ! cmp -s $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v || \
+	@digest=$$$$(find $(PNR_ROOT)/flow/common $(PNR_ROOT)/flow/$(1) $(PNR_ROOT)/tools/pnr.mk $(PNR_ROOT)/tools/post_route_repair.tcl \
+	    -type f | sort | xargs sha1sum | sed 's| .*/| |' | sha1sum | cut -d ' ' -f 1); \
+	if ! cmp -s $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v || \
 	    ! cmp -s $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc || \
-	    test -n "$$$$(find $(PNR_ROOT)/flow/common $(PNR_ROOT)/flow/$(1) $(PNR_ROOT)/tools/pnr.mk $(PNR_ROOT)/tools/post_route_repair.tcl -newer $(call pnr_results,$(1))/1_synth.odb 2> /dev/null)" || \
+	    test "$$$$digest" != "$$$$(cat $(call pnr_results,$(1))/flow_inputs.sha1 2> /dev/null)" || \
 	    ! test -e $(call pnr_results,$(1))/1_synth.odb; then \
 	  cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v; \
 	  cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; \
 	  rm -f $(call pnr_results,$(1))/1_synth.odb $(call pnr_results,$(1))/1_synth.sdc; \
+	  echo "$$$$digest" > $(call pnr_results,$(1))/flow_inputs.sha1; \
 	  echo "$(1): new netlist, constraints or flow settings, the flow starts again"; \
 	fi
 

@@ -58,14 +58,17 @@ netlist-response_checker:
 	  test -s $$view || { echo "no partition view at $$view"; exit 1; }; \
 	done
 	@mkdir -p $(TOP_RESULTS)
-	@if ! cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || ! cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || \
+	@digest=$$(find $(TOP_ROOT)/flow/common $(TOP_ROOT)/flow/response_checker $(TOP_ROOT)/constraints/response_checker_shift.sdc \
+	    $(TOP_ROOT)/tools/pnr_top.mk $(TOP_ROOT)/tools/post_route_repair.tcl \
+	    $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) -type f | sort | xargs sha1sum | sed 's| .*/| |' \
+	    | sha1sum | cut -d ' ' -f 1); \
+	if ! cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || ! cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || \
 	    ! test -e $(TOP_RESULTS)/1_synth.odb || \
-	    test -n "$$(find $(TOP_ROOT)/flow/common $(TOP_ROOT)/flow/response_checker $(TOP_ROOT)/constraints/response_checker_shift.sdc \
-	      $(TOP_ROOT)/tools/pnr_top.mk $(TOP_ROOT)/tools/post_route_repair.tcl \
-	      $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) -newer $(TOP_RESULTS)/1_synth.odb 2> /dev/null)"; then \
+	    test "$$digest" != "$$(cat $(TOP_RESULTS)/flow_inputs.sha1 2> /dev/null)"; then \
 	  cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v; \
 	  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; \
 	  rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc; \
+	  echo "$$digest" > $(TOP_RESULTS)/flow_inputs.sha1; \
 	  echo "response_checker: new netlist, constraints, views or flow settings, the flow starts again"; \
 	fi
 
