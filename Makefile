@@ -7,7 +7,7 @@ LEVELS := check_lane script_engine response_checker
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: test ci bench synth early signoff views handoff tools-check equiv-check_lane equiv-check_lane-synth
+.PHONY: test ci bench synth early signoff views handoff tools-check equiv-check_lane equiv-check_lane-synth eco-tree
 .PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
 # the ci test
@@ -94,3 +94,22 @@ handoff:
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
 	done
 	ls -l $(HANDOFF)/*
+
+# The late change: the frozen sources with the patches of eco/ applied, in a
+# copy of their own, so that the frozen design still builds from rtl/.
+ECO_TREE = build/eco/tree
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+eco-tree:
+	test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r rtl model tb designs design.json $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_TREE) --no-backup-if-mismatch -F 0 < $$patch || exit 1; \
+	done
+	! find $(ECO_TREE) -name '*.rej' -o -name '*.orig' | grep .
+	jq --arg tree $(ECO_TREE)/ '(.files, .inc, .bench.files, .bench.inc) |= map($$tree + .) | .model = $$tree + .model' \
+	  $(ECO_TREE)/designs/check_lane.json > $(ECO_TREE)/check_lane_eco.json
+	jq --arg tree $(ECO_TREE)/ '(.files, .inc, .bench.files, .bench.inc) |= map($$tree + .) | .model = $$tree + .model' \
+	  $(ECO_TREE)/design.json > $(ECO_TREE)/response_checker_eco.json

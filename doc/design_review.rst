@@ -13,7 +13,10 @@ that change, by reviewers who had only the requirements and the plan. Every
 fix is part of *Specification of the response checker*, *Interface of the
 response checker* and *Port budgets* as they stand. The last column names
 the testbench run, or the sign-off or floorplan check or layout run, that
-covers the case.
+covers the case. ER-1 to ER-8 came from the review of the header-name ECO's
+plan (*Header-name ECO*), by a reviewer who had only the requirements and
+that plan; the runs that cover them are in the ECO's bench patch
+(``eco/bench.patch``), as phases of its ``captures`` run.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +277,67 @@ covers the case.
      - minor
      - *Floorplan* quotes 22,209 um2 and gives the cell density over it.
      - the west region's cell area in ``top-place-1`` (103 um2, 0.47%)
+   * - ER-1
+     - The plan gave no routed slack for the comparator's paths. The only
+       routed figure was the lane's worst path, +7.8 ps, so one more gate
+       level (31.5 to 47 ps with 5% OCV) could miss setup with every unchanged
+       cell locked.
+     - major
+     - The ECO's layout stage reports setup at SS and hold at FF on the
+       changed registers after routing, and repairs them on the routed
+       database before the sign-off run.
+     - the ECO's routed timing report and ``check_lane_eco`` sign-off
+   * - ER-2
+     - New cells have no starting place, so legalization would pull them to
+       the lane's origin and give all 36 byte equalities long wires.
+     - major
+     - Each new cell starts at the centroid of the pins it connects to, and
+       the distance each one moved is reported.
+     - the ECO's layout stage report
+   * - ER-3
+     - The pairs of the interface's table all have bits 7:6 at 01, so a
+       letter test that ignored bit 6 would pass every listed run, while
+       0x2D and 0x0D, or 0x3A and 0x1A, differ only in bit 5.
+     - major
+     - Bytes below 0x40 and above 0x7F that differ only in bit 5 are tested
+       in flagged lines, both ways round.
+     - ``captures``, its symbols phase (0x01/0x21, 0x1A/0x3A, 0x00/0x20,
+       0xC1/0xE1 and more)
+   * - ER-4
+     - The line flag taken from the context was tested in one order only,
+       and a capture field open at a segment's end in a flagged line was
+       untested.
+     - major
+     - Three-line templates in both orders with windows restarted from the
+       context, and a field split by a segment end.
+     - ``captures``, its boundary and capture phases
+   * - ER-5
+     - The plan's source took each byte's line from ``pos[4:0] + k``, a
+       second split beside the mask's, correct only while the position and
+       the window's start agree.
+     - minor
+     - The header flag of each byte uses the mask's own split
+       (``crossing_after``, ``head_after``).
+     - ``captures``, its boundary phase
+   * - ER-6
+     - Two of the planned runs give the same outcome on the frozen RTL, so
+       "fails on the frozen design" cannot hold for them.
+     - minor
+     - Those runs are tied to the faults that they must catch: a letter test
+       ignoring bit 6 or 7, a widened letter range, a fold without the flag.
+     - ``captures``, its symbols, masked and unflagged phases, and the
+       mutant runs of the ECO's sign-off
+   * - ER-7
+     - The size of the change was to be read from two full syntheses, which
+       differ in many cells that the edit does not touch.
+     - minor
+     - The ECO's size is counted on the database by its layout stage: cells
+       added, removed, resized and moved, and nets rerouted.
+     - the ECO's layout stage report and the ``frozen`` check
+   * - ER-8
+     - The ECO's utilization target named the project's bound, which the
+       frozen lane then missed at 62.3%.
+     - minor
+     - The frozen lane now ends at 58.6% (``scan-hold-1``); the ECO's target
+       is the same bound.
+     - the own utilization check on the ECO lane

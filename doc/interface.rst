@@ -332,7 +332,9 @@ lane and never changes a verdict.
    * - 49:44
      - end mark: bit 49 valid, bits 48:44 position of the template's last byte
    * - 50
-     - header name: the line is part of a header name (spare as built)
+     - header name: in the ECO design the line's letters compare without
+       case (section *Case-insensitive header names (ECO)*). The frozen
+       design ignores this bit
    * - 63:51
      - spare, zero
 
@@ -360,6 +362,67 @@ line must be at different positions.
      - the dialog ends after a fail
    * - 63:36
      - payload of the next step's transmit request
+
+Case-insensitive header names (ECO)
+-----------------------------------
+
+The ECO design, in which the check lane takes the late change, compares the
+template lines of header names without regard to the case of ASCII letters,
+so that a response may spell a header name such as ``Content-Length`` in
+either case. A line is a header-name line when bit 50 of its flags word is
+set, which is bit 18 of ``TPL_FLAGS_HI``. The frozen design ignores bit 50
+and compares every line exactly.
+
+A received byte *r* equals a template byte *t* of a header-name line when
+*r* = *t*, or when *r* and *t* differ only in bit 5 and *t* is an ASCII
+letter, 0x41 to 0x5A or 0x61 to 0x7A. Every other pair of bytes is unequal.
+This includes the pairs that differ only in bit 5 but are not letters, and
+bytes with bit 7 set, which are never letters.
+
+.. list-table:: Pairs that differ only in bit 5
+   :header-rows: 1
+
+   * - Bytes
+     - In a header-name line
+   * - ``A`` to ``Z`` (0x41 to 0x5A) and ``a`` to ``z`` (0x61 to 0x7A), of
+       the same letter
+     - equal
+   * - ``@`` (0x40) and the grave accent \` (0x60)
+     - unequal
+   * - ``[`` (0x5B) and ``{`` (0x7B)
+     - unequal
+   * - ``\`` (0x5C) and ``|`` (0x7C)
+     - unequal
+   * - ``]`` (0x5D) and ``}`` (0x7D)
+     - unequal
+   * - ``^`` (0x5E) and ``~`` (0x7E)
+     - unequal
+   * - ``_`` (0x5F) and DEL (0x7F)
+     - unequal
+   * - every other such pair, both bytes in 0x00 to 0x3F or both in 0x80
+       to 0xFF
+     - unequal
+
+This equality takes the place of exact equality wherever a received byte is
+compared with a template byte of a header-name line. A byte without a capture
+mark and with its mask bit 1 is a mismatch only when the two bytes are
+unequal by this rule. Under a capture mark, the received bytes that are
+unequal to the marked byte by this rule are captured, and the first one that
+is equal closes the field as its delimiter.
+
+Everything else is as for any other line. A byte whose mask bit is 0 matches
+any value, and the end mark ends the response when its byte is consumed.
+Captured bytes are reported as received, in their own case. Event words,
+verdict results and counters are defined as in the frozen design, and a
+line whose bit 50 is 0 compares exactly as it does there.
+
+The flag applies to the bytes of its own line. A template may mix
+header-name lines and other lines, and each template byte is compared under
+the flag of the line that holds it, whatever segment, beat or window it is
+compared in. Where a response runs across the boundary between a flagged
+line and one without the flag, in either order, the bytes before the
+boundary follow the first line's flag and the bytes after it the second
+line's.
 
 Register map
 ------------

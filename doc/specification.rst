@@ -342,6 +342,44 @@ also its field number, part and byte count. Each word can therefore be read
 alone, and the merge interleaves the four lanes one word at a time. Words of
 one lane leave in the order of the events that made them.
 
+Case-insensitive header names (ECO)
+===================================
+
+The late change adds case-insensitive matching for the template lines of
+header names. Such a line is marked by bit 50 of its flags word, the
+header-name flag, which the frozen design already stores, broadcasts and
+keeps in the context without using it. The change enters the check lane as
+an ECO on its frozen layout, and all four lane instances take it. The script
+engine, the top and every partition port stay as frozen, because the flag
+already reaches every lane on ``tpl_flags``. The rule as seen at the ports
+is given in *Interface of the response checker*, section *Case-insensitive
+header names (ECO)*, and the steps of the change in *Header-name ECO*.
+
+Only the byte chain's equality changes. The frozen chain compares received
+byte *i* with template byte *k* of the word as an 8-bit equality. In the ECO
+design bits 7:6 and 4:0 must still be equal, and bit 5 must be equal unless
+the template byte's line carries the header-name flag and the received byte
+is a letter. Two bytes that differ only in bit 5 are both letters or both
+not, and the letter test is therefore made on the received byte, which comes
+straight from the comparator's word register. The same equality decides a
+mismatch under the compare mask and finds the delimiter under a capture
+mark. A letter delimiter in a header-name line closes its field in either
+case.
+
+Each template byte is compared under the flag of its own line. The template
+bytes of one word lie in at most two lines, the line of the template position
+and the next one. The comparator holds the flags of every line under its
+windows A and B, and the first window of a stream takes the flags of the line
+before it from the context, as the compare mask does. Every byte therefore
+finds its own line's flag where it finds its mask bit.
+
+The compare mask, the capture and end marks, the captured bytes, the events,
+the counters and the verdict results keep their meaning, and a line without
+the flag compares exactly as in the frozen design. No register stage is
+added. The equality stays between the comparator's registers and its output
+registers, so the latencies, the throughput and the context loop are those
+of the frozen design.
+
 Counters
 ========
 
