@@ -8,12 +8,12 @@ LEVELS := check_lane script_engine response_checker
 include $(sort $(wildcard tools/*.mk))
 
 .PHONY: test ci bench synth early signoff views handoff tools-check equiv-check_lane equiv-check_lane-synth eco-tree
-.PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+.PHONY: $(addprefix bench-,$(LEVELS)) bench-check_lane_eco $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
 # the ci test
 test:
 	$(MAKE) tools-check
-	$(MAKE) -j3 bench
+	$(MAKE) -j4 bench
 	$(MAKE) xcheck
 	$(MAKE) synth
 	$(MAKE) place-check_lane
@@ -24,14 +24,18 @@ test:
 ci:
 	.ci/run
 
-# testbench, mutants and line and branch coverage at every level
-bench: $(addprefix bench-,$(LEVELS))
+# testbench, mutants and line and branch coverage at every level, and of the
+# lane with the late change
+bench: $(addprefix bench-,$(LEVELS)) bench-check_lane_eco
 
-# the three levels run side by side, five jobs each
-BENCH_JOBS ?= 5
+# the three levels and the changed lane run side by side, four jobs each
+BENCH_JOBS ?= 4
 
 $(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
+
+bench-check_lane_eco: eco-tree
+	signoff run signoff/check_lane_eco.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS)
 
 synth: $(addprefix synth-,$(LEVELS))
 
@@ -68,10 +72,19 @@ signoff:
 	for level in check_lane script_engine response_checker; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
 	done; \
-	for check in $(addprefix scan-check-,$(LEVELS)) xcheck flat-timing targets path-classes buffer-table; do \
+	for check in $(addprefix scan-check-,$(LEVELS)) xcheck flat-timing targets path-classes buffer-table ir-sum; do \
 	  $(MAKE) $$check SCAN_CHECK_STAGE=6_final || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+# Static drop through both levels: each partition's own drop added to the
+# top's at that partition's pins, per rail, from the sign-off runs.
+IR_SUM_INSTANCES = u_lane_0=check_lane u_lane_1=check_lane u_lane_2=check_lane u_lane_3=check_lane \
+  u_script_engine=script_engine
+
+.PHONY: ir-sum
+ir-sum:
+	python3 scripts/ir_sum.py build/signoff $(IR_SUM_INSTANCES)
 
 # The hand-off views of every level, each from its routed database: GDS, LEF,
 # Liberty for each corner, the routed netlist with scan, SPEF and the SDC of

@@ -446,6 +446,38 @@ database. The engine is unchanged, and its frozen sign-off stands. The
 equivalence check proves the ECO's routed lane netlist equal to the patched
 RTL, and the RTL comparison runs against the patched RTL.
 
+State of the layout stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of the stage (``scripts/eco_patch.py``, which writes the
+database edits, and ``flow/check_lane_eco/eco.tcl``) has been run twice on
+the routed lane of commit ef4db72 and gives no usable database yet; make does
+not call it. The patched lane's synthesis changes the next state of 189
+endpoints (176 flip-flops and 13 clock gate enables), proved one by one
+against the frozen netlist with an SMT solver; 12 more that read the new flag
+were proved unchanged.
+
+.. list-table:: Trials of the layout stage
+   :header-rows: 1
+
+   * - Trial
+     - Patch
+     - Result
+   * - 1, nets matched by function
+     - 1,174 cells added and 675 removed, 920 frozen nets reused
+     - routed with 0 DRC and no frozen cell moved, but the netlist is not
+       equivalent to the patched RTL (a net matched by random-pattern
+       signature alone, not confirmed), and setup at SS misses by 333 ps,
+       since the copied byte chain adds about 20 unoptimized gate levels
+   * - 2, whole cones of the changed endpoints
+     - 5,662 cells added and 979 removed
+     - detailed routing still held about 550 violations after 18 minutes,
+       and the trial was stopped
+
+The next version confirms every matched net with the solver before the
+layout, and puts the fold at the 36 byte equalities as step 2 above says, so
+that the frozen, repaired byte chain stays.
+
 .. list-table:: ECO targets of the lane
    :header-rows: 1
 

@@ -712,3 +712,67 @@ the netlist's connections, only each chain's length and polarity from end to
 end. It does not check that every scan flip-flop other than the spares is on
 a chain, the capture cycle, or shift timing at 100 MHz; shift timing is
 left to the sign-off command's ``shift`` mode.
+
+Header-name ECO
+---------------
+
+The late change's bench is the patch ``eco/bench.patch``, written from the
+interface's rule (*Interface of the response checker*, *Case-insensitive
+header names (ECO)*) apart from the RTL patch. It keeps the twelve runs of
+the frozen bench, the most the sign-off command takes, and changes two of
+them. ``workload`` flags four of its seven template lines as header names,
+sends a quarter of their letters in the other case, and corrupts a byte of a
+flagged line in bit 0 rather than bit 5, which would no longer be a
+mismatch there. ``captures`` runs its frozen phases unchanged and then six
+directed phases.
+
+.. list-table:: Directed phases of the ECO's ``captures`` run
+   :header-rows: 1
+
+   * - Phase
+     - Checks
+     - Responses (pass, mismatch, field too long)
+   * - case
+     - every letter at every byte of a flagged line, exact, in the other
+       case and mixed, across line splits, with masked bytes
+     - 360, 0, 0
+   * - unflagged
+     - one letter in the other case at every byte of a line without the flag
+     - 13, 78, 0
+   * - symbols
+     - the non-letter pairs of the interface's table, pairs below 0x40 and
+       with bit 7 set, both ways round
+     - 6, 90, 0
+   * - boundary
+     - three-line templates flagged, unflagged, flagged and the reverse,
+       with windows restarted from the context and a case change within 4
+       bytes of a line boundary
+     - 378, 336, 0
+   * - masked
+     - masked bytes in either case, as their bit-5 partner, with bit 7 set
+     - 96, 2, 0
+   * - capture
+     - letter delimiters in the other case, captured bytes kept as
+       received, a field split by a segment's end
+     - 16, 1, 1
+
+With all three patches applied (``make eco-tree``), the twelve runs pass,
+and ``workload`` gives 217.69 Gb/s, a template latency of 9 cycles and a
+context loop of 4 cycles. With the bench and model patches on the frozen
+RTL, ``workload`` fails (2,006 errors, ingress down to 78.30 Gb/s, since
+failed verdicts end the dialogs) and so does ``captures`` (1,458 errors: 308
+responses of the case phase, 378 of the boundary phase and 12 of the capture
+phase differ). The unflagged, symbols and masked phases pass on the frozen
+RTL, as they must, and catch faults of the fold instead: in a copy of the
+model, a fold without the flag, a letter test that ignores bits 7:6, a
+letter range widened to ``@`` or short of ``Z``, and a flag taken from the
+wrong line were each caught.
+
+``make bench-check_lane_eco`` runs the sign-off command's ``bench``,
+``mutants`` and ``coverage`` on the ECO lane (``signoff/check_lane_eco.toml``)
+and is part of ``make test``. On commit 5a33068 with the present Makefile it
+passed: lines 100%, branches 99.76% (410 of 411; the frozen lane's branch at
+``lane_fetch.sv`` line 356 stays unreached), mutants 90% of 30 and 80% of 20
+in control logic. The survivors are in the lane's context and fetch logic and
+one in the byte chain (``~tend[k-2]`` stuck at 1 in ``lane_compare.sv``), as
+in the frozen lane; none lies in the new fold.
