@@ -930,7 +930,12 @@ among them). Synthesis ties the test enable (SE) of the clock gates that it
 infers low, and the same script joins it to ``scan_en``, so that the
 registers behind every gate are clocked in shift. After global placement, ``flow/common/scan_stitch.tcl`` takes
 the north half of the scan flip-flops for chain 0 and the south half for
-chain 1. Each half is toured in columns 8 um wide, west through its lower
+chain 1 in the lane, and the east and the west half in the engine
+(``SCAN_CHAIN_SPLIT``). Both partitions have their scan ports at the
+southeast corner. Split north and south, the engine's chain 0 began and
+ended 107 um from its ports and its first flip-flop missed setup from
+``scan_in`` (``scan-hold-1``); the lane's, 143 um tall, begins about 67 um
+from them and meets setup. Each half is toured in columns 8 um wide, west through its lower
 part and back east through its upper part, and the closed tour is cut next
 to the scan ports, so that both ends of a chain sit near ``scan_in`` and
 ``scan_out``. Those ports are timed against the port budgets in functional
