@@ -426,3 +426,165 @@ views (run ``top-place-1``) meets at every end at the slow corner, with
 Whether the budgets of the levels agree in the layout is shown only by flat
 timing across the hierarchy with extracted parasitics, which has not been
 run yet.
+
+Worst paths by class
+--------------------
+
+``make path-classes`` times each level on the sign-off command's netlist and
+parasitics, functional mode, one session a corner, and gives the worst path
+of each class: every path, every path but the scan ports', the scan inputs
+and outputs, the scan links (SI pins driven by flip-flops), register to
+register on functional pins, and each interface group of ports, named by the
+first word of the port names and their direction. ``flat`` is the whole
+block across both levels. The figures below are those of ``make-signoff-1``
+(commit ef4db72), setup at SS and hold at FF, in ps; a top-level figure that
+passes through a partition's timing view is an estimate, and flat timing
+gives the same paths through the netlists.
+
+The worst functional path that carries data has +50.4 ps at SS, the lane's
+byte chain into the field extractor, in the lane alone and in flat timing.
+The worst paths with the scan ports are the partitions' ``scan_in`` paths
+(+45.8 ps lane, +34.9 ps engine) and, in flat timing, lane 1's last scan
+flip-flop to the top's ``scan_out[7]`` (+19.3 ps). The worst hold at FF is a
+scan link, +7.9 ps in the lane and in flat timing; the engine's chain head
+has +3.3 ps alone, against its 15 ps hold budget, and +26.7 ps in flat
+timing.
+
+.. code-block:: text
+
+   check_lane_SS        setup every path                   45.8  scan_in[1] -> u_registers.counter[126]/SI
+   check_lane_SS        setup without scan ports           50.4  u_compare.out_closed[2]/QN -> u_fields.write_token_kinds[0]/D
+   check_lane_SS        setup scan inputs                  45.8  scan_in[1] -> u_registers.counter[126]/SI
+   check_lane_SS        setup scan outputs                 55.0  u_registers.cfg_rsp_rdata[7]/QN -> scan_out[1]
+   check_lane_SS        setup register to register         50.4  u_compare.out_closed[2]/QN -> u_fields.write_token_kinds[0]/D
+   check_lane_SS        setup scan links                  821.5  u_compare.data[56]/QN -> u_compare.data[59]/SI
+   check_lane_SS        setup input cfg ports             103.4  cfg_req_addr[6] -> u_registers.request_addr[6]/D
+   check_lane_SS        setup output cfg ports            165.8  u_registers.cfg_rsp_rdata[10]/QN -> cfg_rsp_rdata[10]
+   check_lane_SS        setup output clear ports          120.1  u_context.clear_done/QN -> clear_done
+   check_lane_SS        setup input ev ports              123.0  ev_ready -> u_events.ev_ready_q/D
+   check_lane_SS        setup output ev ports             139.1  u_events.ev_data[22]/QN -> ev_data[22]
+   check_lane_SS        setup output in ports             159.9  u_ingress.in_ready/QN -> in_ready
+   check_lane_SS        setup input in ports              100.3  in_data[202] -> u_ingress.beat_data[202]/D
+   check_lane_SS        setup input rst ports             116.4  rst -> reset_stage/D
+   check_lane_SS        setup input step ports            104.2  step_step[3] -> u_context.step_q_step[3]/D
+   check_lane_SS        setup output tpl ports             63.2  u_fetch.tpl_req_pos[12]/QN -> tpl_req_pos[12]
+   check_lane_SS        setup input tpl ports              96.6  tpl_data[106] -> u_fetch.arrive_data[106]/D
+   check_lane_SS        setup input vrd ports              98.7  vrd_ready -> u_events.vrd_ready_q/D
+   check_lane_SS        setup output vrd ports            146.2  u_events.vrd_step[1]/QN -> vrd_step[1]
+   check_lane_SS        setup input lane ports            111.3  lane_id[1] -> lane_number[1]/D
+   check_lane_FF        hold  every path                    7.9  u_ingress.entry_conn[0]/QN -> u_ingress.entry_conn[94]/SI
+   check_lane_FF        hold  without scan ports            7.9  u_ingress.entry_conn[0]/QN -> u_ingress.entry_conn[94]/SI
+   check_lane_FF        hold  scan inputs                   9.3  scan_in[1] -> u_registers.counter[126]/SI
+   check_lane_FF        hold  scan outputs                 26.6  u_fetch.arrive_data[203]/QN -> scan_out[0]
+   check_lane_FF        hold  register to register         17.4  u_ingress.word_slot[1]/QN -> u_compare.slot[1]/D
+   check_lane_FF        hold  scan links                    7.9  u_ingress.entry_conn[0]/QN -> u_ingress.entry_conn[94]/SI
+   check_lane_FF        hold  input cfg ports              21.9  cfg_req_addr[2] -> u_registers.request_addr[2]/D
+   check_lane_FF        hold  output cfg ports             31.8  u_registers.cfg_rsp_valid/QN -> cfg_rsp_valid
+   check_lane_FF        hold  output clear ports           65.0  u_context.clear_done/QN -> clear_done
+   check_lane_FF        hold  input ev ports               20.0  ev_ready -> u_events.ev_ready_q/D
+   check_lane_FF        hold  output ev ports              35.4  u_events.ev_data[40]/QN -> ev_data[40]
+   check_lane_FF        hold  output in ports              41.1  u_ingress.in_ready/QN -> in_ready
+   check_lane_FF        hold  input in ports               18.2  in_side[9] -> u_ingress.beat_side[9]/D
+   check_lane_FF        hold  input rst ports              22.3  rst -> reset_stage/D
+   check_lane_FF        hold  input step ports             16.2  step_conn[3] -> u_context.step_q_conn[3]/D
+   check_lane_FF        hold  output tpl ports             40.4  u_fetch.tpl_req_pos[5]/QN -> tpl_req_pos[5]
+   check_lane_FF        hold  input tpl ports              19.9  tpl_flags[28] -> u_fetch.arrive_flags[28]/D
+   check_lane_FF        hold  input vrd ports              29.6  vrd_ready -> u_events.vrd_ready_q/D
+   check_lane_FF        hold  output vrd ports             35.4  u_events.vrd_conn[8]/QN -> vrd_conn[8]
+   check_lane_FF        hold  input lane ports             21.1  lane_id[0] -> lane_number[0]/D
+   script_engine_SS     setup every path                   33.8  vrd_result[1] -> u_steps.arrival_result_q[1]/D
+   script_engine_SS     setup without scan ports           33.8  vrd_result[1] -> u_steps.arrival_result_q[1]/D
+   script_engine_SS     setup scan inputs                  34.9  scan_in[1] -> u_registers.counter[17]/SI
+   script_engine_SS     setup scan outputs                 91.3  u_registers.counter[16]/QN -> scan_out[1]
+   script_engine_SS     setup register to register        113.2  u_fetch.g_lane[3].u_requests.count[2]/QN -> u_fetch.flags_address_q[7]/D
+   script_engine_SS     setup scan links                  613.5  u_fetch.g_lane[3].u_requests.entries[3][12]/QN -> u_registers.counter[16]/SI
+   script_engine_SS     setup input cfg ports              52.2  cfg_req_wdata[27] -> u_registers.store_data[27]/D
+   script_engine_SS     setup output cfg ports            145.1  u_registers.cfg_rsp_valid/QN -> cfg_rsp_valid
+   script_engine_SS     setup input rst ports              69.1  rst -> reset_stage/D
+   script_engine_SS     setup output tpl ports            128.1  u_align.tpl_data[253]/QN -> tpl_data[253]
+   script_engine_SS     setup input tx ports               69.8  tx_ready -> u_steps.u_output.count[0]/D
+   script_engine_SS     setup output tx ports              93.2  u_steps.out_step_q[8]/QN -> tx_data[52]
+   script_engine_SS     setup output step ports           115.7  u_steps.step_valid[2]/QN -> step_valid[2]
+   script_engine_SS     setup input tpl ports              46.9  tpl_req_valid[2] -> u_fetch.request_valid_q[2]/D
+   script_engine_SS     setup input vrd ports              33.8  vrd_result[1] -> u_steps.arrival_result_q[1]/D
+   script_engine_SS     setup output vrd ports            118.0  u_steps.vrd_ready[0]/QN -> vrd_ready[0]
+   script_engine_FF     hold  every path                    3.3  scan_in[0] -> u_registers.cfg_rsp_rdata[0]/SI
+   script_engine_FF     hold  without scan ports           14.2  u_registers.request_word_q[6]/QN -> u_registers.request_word_q[7]/SI
+   script_engine_FF     hold  scan inputs                   3.3  scan_in[0] -> u_registers.cfg_rsp_rdata[0]/SI
+   script_engine_FF     hold  scan outputs                 26.6  u_registers.cfg_rsp_rdata[1]/QN -> scan_out[0]
+   script_engine_FF     hold  register to register         21.2  u_load.start_conn[1]/QN -> u_steps.u_output.entries[0][46]/D
+   script_engine_FF     hold  scan links                   14.2  u_registers.request_word_q[6]/QN -> u_registers.request_word_q[7]/SI
+   script_engine_FF     hold  input cfg ports              37.8  cfg_req_wdata[17] -> u_registers.store_data[17]/D
+   script_engine_FF     hold  output cfg ports             30.8  u_registers.cfg_rsp_rdata[1]/QN -> cfg_rsp_rdata[1]
+   script_engine_FF     hold  input rst ports              41.1  rst -> reset_stage/D
+   script_engine_FF     hold  output tpl ports             24.3  u_align.tpl_data[13]/QN -> tpl_data[13]
+   script_engine_FF     hold  input tx ports               25.8  tx_ready -> u_steps.tx_valid/D
+   script_engine_FF     hold  output tx ports              26.8  u_steps.tx_sequence_q[1]/QN -> tx_data[29]
+   script_engine_FF     hold  output step ports            39.9  u_steps.message_conn_q[1]/QN -> step_conn[34]
+   script_engine_FF     hold  input tpl ports              31.5  tpl_req_pos[50] -> u_fetch.request_pos_q[50]/D
+   script_engine_FF     hold  input vrd ports              18.1  vrd_valid[2] -> u_steps.arrival_valid_q[2]/D
+   script_engine_FF     hold  output vrd ports             37.7  u_steps.vrd_ready[2]/QN -> vrd_ready[2]
+   response_checker_SS  setup every path                   21.0  u_lane_1/scan_out[1] -> scan_out[7]
+   response_checker_SS  setup without scan ports          122.2  ev_ready -> u_event_merge.u_skid.spare_valid/D
+   response_checker_SS  setup scan inputs                 152.0  scan_in[7] -> u_lane_1/scan_in[1]
+   response_checker_SS  setup scan outputs                 21.0  u_lane_1/scan_out[1] -> scan_out[7]
+   response_checker_SS  setup register to register        131.2  u_lane_2/ev_valid -> u_event_merge.g_queue[2].u_queue.entries[95]/D
+   response_checker_SS  setup scan links                  384.1  scan_lockup_1/Q -> u_axi_slave.ar_addr[3]/SI
+   response_checker_SS  setup output axi ports            298.2  u_axi_clock.axi_clk_phase/QN -> axi_clk_phase
+   response_checker_SS  setup input axi ports             572.0  axi_rst_n -> u_reset.u_axi_sync.stage1/D
+   response_checker_SS  setup input ev ports              122.2  ev_ready -> u_event_merge.u_skid.spare_valid/D
+   response_checker_SS  setup output ev ports             145.2  u_event_merge.u_skid.out_data[41]/QN -> ev_data[41]
+   response_checker_SS  setup input rst ports             548.3  rst_n -> u_reset.u_core_sync.stage1/D
+   response_checker_SS  setup output s ports              954.7  u_axi_slave.s_axi_bvalid/QN -> s_axi_bvalid
+   response_checker_SS  setup input s ports               797.2  s_axi_arvalid -> u_axi_slave.ar_addr[13]/D
+   response_checker_SS  setup output seg ports            245.5  u_ingress.seg_ready/QN -> seg_ready
+   response_checker_SS  setup input seg ports             211.5  seg_valid -> u_ingress.held_lane[2]/D
+   response_checker_SS  setup input tx ports              333.8  tx_ready -> u_script_engine/tx_ready
+   response_checker_SS  setup output tx ports             323.6  u_script_engine/tx_data[43] -> tx_data[43]
+   response_checker_FF  hold  every path                   10.2  tpl_data[95]/QN -> tpl_data[91]/SI
+   response_checker_FF  hold  without scan ports           10.2  tpl_data[95]/QN -> tpl_data[91]/SI
+   response_checker_FF  hold  scan inputs                  29.6  scan_in[0] -> u_event_merge.g_queue[2].u_queue.entries[482]/SI
+   response_checker_FF  hold  scan outputs                 63.3  u_script_engine/scan_out[1] -> scan_out[3]
+   response_checker_FF  hold  register to register         19.4  u_ingress.held_data[74]/QN -> u_ingress.lane_in_data[74]/D
+   response_checker_FF  hold  scan links                   10.2  tpl_data[95]/QN -> tpl_data[91]/SI
+   response_checker_FF  hold  output axi ports             59.5  u_axi_clock.axi_clk_phase/QN -> axi_clk_phase
+   response_checker_FF  hold  input ev ports               32.4  ev_ready -> u_event_merge.word_sent/D
+   response_checker_FF  hold  output ev ports              72.5  u_event_merge.u_skid.out_data[35]/QN -> ev_data[35]
+   response_checker_FF  hold  output s ports               96.2  u_axi_slave.s_axi_rresp[0]/QN -> s_axi_rresp[0]
+   response_checker_FF  hold  input s ports                23.5  s_axi_wdata[21] -> u_axi_slave.w_data[21]/D
+   response_checker_FF  hold  output seg ports            113.3  u_ingress.seg_ready/QN -> seg_ready
+   response_checker_FF  hold  input seg ports              31.1  seg_data[28] -> u_ingress.held_data[28]/D
+   response_checker_FF  hold  input tx ports               24.6  tx_ready -> u_script_engine/tx_ready
+   response_checker_FF  hold  output tx ports              62.8  u_script_engine/tx_data[3] -> tx_data[3]
+   flat_SS              setup every path                   19.3  u_lane_1/u_registers.cfg_rsp_rdata[7]/QN -> scan_out[7]
+   flat_SS              setup without scan ports           50.4  u_lane_3/u_compare.out_closed[2]/QN -> u_lane_3/u_fields.write_token_kinds[0]/D
+   flat_SS              setup scan inputs                 154.3  scan_in[7] -> u_lane_1/u_registers.counter[126]/SI
+   flat_SS              setup scan outputs                 19.3  u_lane_1/u_registers.cfg_rsp_rdata[7]/QN -> scan_out[7]
+   flat_SS              setup register to register         50.4  u_lane_3/u_compare.out_closed[2]/QN -> u_lane_3/u_fields.write_token_kinds[0]/D
+   flat_SS              setup scan links                  384.1  scan_lockup_1/Q -> u_axi_slave.ar_addr[3]/SI
+   flat_SS              setup output axi ports            298.3  u_axi_clock.axi_clk_phase/QN -> axi_clk_phase
+   flat_SS              setup input axi ports             572.1  axi_rst_n -> u_reset.u_axi_sync.stage1/D
+   flat_SS              setup input ev ports              122.3  ev_ready -> u_event_merge.u_skid.spare_valid/D
+   flat_SS              setup output ev ports             145.3  u_event_merge.u_skid.out_data[41]/QN -> ev_data[41]
+   flat_SS              setup input rst ports             548.4  rst_n -> u_reset.u_core_sync.stage1/D
+   flat_SS              setup output s ports              954.7  u_axi_slave.s_axi_bvalid/QN -> s_axi_bvalid
+   flat_SS              setup input s ports               797.2  s_axi_arvalid -> u_axi_slave.ar_addr[13]/D
+   flat_SS              setup output seg ports            245.6  u_ingress.seg_ready/QN -> seg_ready
+   flat_SS              setup input seg ports             211.6  seg_valid -> u_ingress.held_lane[2]/D
+   flat_SS              setup input tx ports              338.2  tx_ready -> u_script_engine/u_steps.u_output.count[0]/D
+   flat_SS              setup output tx ports             320.7  u_script_engine/u_steps.out_line_q[7]/QN -> tx_data[43]
+   flat_FF              hold  every path                    7.9  u_lane_0/u_ingress.entry_conn[0]/QN -> u_lane_0/u_ingress.entry_conn[94]/SI
+   flat_FF              hold  without scan ports            7.9  u_lane_0/u_ingress.entry_conn[0]/QN -> u_lane_0/u_ingress.entry_conn[94]/SI
+   flat_FF              hold  scan inputs                  26.7  scan_in[3] -> u_script_engine/u_registers.counter[17]/SI
+   flat_FF              hold  scan outputs                 67.6  u_script_engine/u_registers.counter[16]/QN -> scan_out[3]
+   flat_FF              hold  register to register         17.4  u_lane_0/u_ingress.word_slot[1]/QN -> u_lane_0/u_compare.slot[1]/D
+   flat_FF              hold  scan links                    7.9  u_lane_0/u_ingress.entry_conn[0]/QN -> u_lane_0/u_ingress.entry_conn[94]/SI
+   flat_FF              hold  output axi ports             59.5  u_axi_clock.axi_clk_phase/QN -> axi_clk_phase
+   flat_FF              hold  input ev ports               32.4  ev_ready -> u_event_merge.word_sent/D
+   flat_FF              hold  output ev ports              72.4  u_event_merge.u_skid.out_data[35]/QN -> ev_data[35]
+   flat_FF              hold  output s ports               96.2  u_axi_slave.s_axi_rresp[0]/QN -> s_axi_rresp[0]
+   flat_FF              hold  input s ports                23.5  s_axi_wdata[21] -> u_axi_slave.w_data[21]/D
+   flat_FF              hold  output seg ports            113.3  u_ingress.seg_ready/QN -> seg_ready
+   flat_FF              hold  input seg ports              31.2  seg_data[28] -> u_ingress.held_data[28]/D
+   flat_FF              hold  input tx ports               19.4  tx_ready -> u_script_engine/u_steps.tx_valid/D
+   flat_FF              hold  output tx ports              66.4  u_script_engine/u_steps.out_payload_q[25]/QN -> tx_data[25]

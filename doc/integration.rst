@@ -124,6 +124,11 @@ checkerboard of 32.4 um pitch with 16 um pads, 67 for VDD and 68 for VSS,
 none over the notch (*Floorplan*, *Bumps*). The first plan's 43.2 um pitch
 gave 1.66% of drop at the top against its share of 1.5% in the routed
 block's first sign-off run, and the pitch was tightened for that reason.
+Through both levels, each partition's own worst drop added to the top's drop
+at that partition's node stays at most 1.610% on VDD and 1.501% on VSS, both
+at the engine, against the 2.5% of the specification (``make ir-sum`` on the
+reports of ``make-signoff-1``). The top's drop is read at one node for each
+partition, which carries the partition's whole current.
 
 Scan
 ~~~~

@@ -44,3 +44,12 @@ top-route-2,response_checker,detail route,47.9,0.0,19.0,5,580,3489.5,68.2
 response_checker-signoff-2,response_checker,sign-off,77.4,0.0,18.3,,0,3218.5,87.2
 flat-timing-2,response_checker,flat timing,29.3,0.0,18.3,,,,
 check_lane-trial-hold15,check_lane,detail route,3.9,0.0,,,0,9071.6,60.1
+script_engine-heads-1,script_engine,sign-off slack,-7.8,-7.8,13.2,,,,
+script_engine-heads-2,script_engine,sign-off slack,-12.7,-12.7,10.0,,,,
+script_engine-heads-3,script_engine,sign-off slack,-0.3,-0.3,12.3,,,,
+scan-hold-1,check_lane,detail route,40.0,0.0,8.1,,0,8775.9,58.6
+scan-hold-1,script_engine,detail route,33.1,0.0,3.2,,0,2044.0,54.0
+make-signoff-1,check_lane,sign-off,46.1,0.0,7.9,,0,8698.1,58.6
+make-signoff-1,script_engine,sign-off,33.5,0.0,2.8,,0,1929.0,54.0
+make-signoff-1,response_checker,sign-off,72.2,0.0,10.2,,0,3227.2,6.7
+make-signoff-1-flat,response_checker,flat timing,19.3,0.0,7.9,,,,

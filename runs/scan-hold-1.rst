@@ -57,7 +57,8 @@ Changes
   stage did not: it had put a 91 ps delay cell on a chain head's path.
 
 Trials on the way (laid out to GDS in this build, sign-off's ``slack`` check
-alone on the engine): heads repaired at every stage, -7.8 ps setup; heads on
+alone on the engine; rows ``script_engine-heads-1`` to ``-3`` of the table of
+runs): heads repaired at every stage, -7.8 ps setup; heads on
 the reference register's own leaf, 128 um from the port, -12.7 ps; heads
 repaired on the routed layout with 10 ps of hold budget, -0.3 ps; the east
 and west split with 15 ps of budget, +33.5 ps setup and +2.8 ps hold.

@@ -7,6 +7,13 @@ LIMIT_PCT = 2.5
 RAILS = ("VDD", "VSS")
 
 
+def supply_volts(report):
+    """The supply, from the exact figures of the worst rail's drop."""
+    with open(report) as handle:
+        figures = json.load(handle)["checks"]["ir"]["figures"]
+    return figures["ir_drop_mv"]["value"] / figures["ir_drop_pct"]["value"] / 10.0
+
+
 def own_drop(report):
     """Worst drop of each rail, in percent, from a level's sign-off report."""
     with open(report) as handle:
@@ -39,15 +46,15 @@ def node_drops(voltages, instance, rail, supply):
 
 
 def main(signoff, instances):
-    top = own_drop(f"{signoff}/response_checker/report.json")
+    top_report = f"{signoff}/response_checker/report.json"
+    top = own_drop(top_report)
+    supply = supply_volts(top_report)
     failed = False
     print(f"{'instance':18} {'rail':4} {'own %':>7} {'top %':>7} {'sum %':>7}  limit {LIMIT_PCT}%")
     for entry in instances:
         instance, level = entry.split("=")
         own = own_drop(f"{signoff}/{level}/report.json")
         for rail in RAILS:
-            percent, millivolts = top[rail]
-            supply = millivolts / percent / 10.0
             at_node = node_drops(f"{signoff}/response_checker/ir/{rail}.voltage.csv", instance, rail, supply)
             total = own[rail][0] + at_node
             verdict = "ok" if total <= LIMIT_PCT else "OVER"
