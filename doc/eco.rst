@@ -505,11 +505,10 @@ Hazards
    * - Synthesis removed the per-byte header registers and selects of the
        frozen lane.
      - Source B needs none of them. Source A adds 64 registers in the ECO.
-   * - The frozen lane's routed utilization is 62.3% (run
-       ``check_lane-signoff-4``), over the project's bound, and the miss
-       stands in ``signoff/pending``.
-     - The ECO adds cells. Its figure is measured and the miss stays listed
-       while it holds.
+   * - The frozen lane's routed utilization is 58.6% (``make-signoff-1``)
+       against the project's bound of 60%, so the ECO has about 280 um2 of
+       cell area to spend.
+     - The ECO's figure is measured by the same check on its routed DEF.
    * - The spare groups hold 112 gates of fixed types and 8 flip-flops.
      - The fold on 36 pairs is expected to need new cells beside them.
    * - The bench flips bit 5 to make mismatches.
