@@ -16,7 +16,7 @@ The figures equal those of ``make-signoff-1``: lane setup +46.1 ps and hold
 
 At the top, every check but ``drc`` had passed (25 checks, among them slack,
 equiv, rtl, bench, mutants, coverage, ir and lvs) when the run was stopped
-with the working session, 40 minutes into the top's DRC with 31 of its 420
+at the end of the working session, into the top's DRC with 32 of its 420
 windows done; in ``make-signoff-1`` that DRC took 101 minutes and passed. The
 top's verdict, the ``levels`` and ``record`` checks that follow DRC, and the
 project's own checks of this run were therefore not reached. A whole run
