@@ -111,6 +111,14 @@ finish-response_checker: netlist-response_checker
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/tools/pnr_top.mk report-response_checker timing-response_checker clock-response_checker \
 	  TOP_STAGE=6_final
 
+# the routed top's GDS merged again, with LANE_GDS or ENGINE_GDS from elsewhere
+.PHONY: gds-response_checker
+gds-response_checker:
+	@for layout in $(PARTITION_GDS); do \
+	  test -s $$layout || { echo "no partition layout at $$layout, so the top's GDS cannot be merged"; exit 1; }; \
+	done
+	$(top_flow) $(top_gds) do-gds
+
 # clock arrival by branch, and at the partitions' registers through their views
 clock-response_checker:
 	for corner in slow fast; do \

@@ -1,6 +1,7 @@
 # Scan shift simulation of a level's placed or final netlist, as
 # make scan-check-check_lane. SCAN_CHECK_NETLIST and SCAN_CHECK_CHAINS on the
-# command line take another netlist or chain order instead of the database's.
+# command line take another netlist or chain order instead of the database's,
+# and SCAN_CHECK_RESULTS_LEVEL another results folder of a level.
 
 SCAN_CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SCAN_CHECK_LEVELS ?= check_lane script_engine
@@ -11,7 +12,7 @@ SCAN_CHECK_LAYOUT ?= $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
 
 scan_check_work = $(SCAN_CHECK_ROOT)/build/scan_check/$(1)
-scan_check_results = $(SCAN_CHECK_ROOT)/build/$(1)/pnr/results/asap7/$(1)/base
+scan_check_results = $(or $(SCAN_CHECK_RESULTS_$(1)),$(SCAN_CHECK_ROOT)/build/$(1)/pnr/results/asap7/$(1)/base)
 scan_check_netlist = $(or $(SCAN_CHECK_NETLIST),$(call scan_check_work,$(1))/$(1).v)
 scan_check_chains = $(or $(SCAN_CHECK_CHAINS),$(SCAN_CHECK_CHAINS_$(1)),$(call scan_check_results,$(1))/scan_chains.txt)
 

@@ -37,7 +37,8 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 # a failed or unmatched constraint, an unclocked register or an untimed port fails synthesis
 SYNTH_LOG_FAULTS := \[SDC-00[236]\]
 
-# equivalence of a lane netlist with its rtl, run in the real folder with the inputs one level down
+# equivalence of a lane netlist with its rtl, run in the real folder with the inputs one level down;
+# the third and fourth arguments name other rtl and synthesis hints
 EQCHECK_LIBS := $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
   OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))) \
   $(LIB_DIR)/fakeram_256x128.lib
@@ -46,9 +47,9 @@ define eqcheck_job
 	mkdir -p $(1)/inputs
 	cd $(1) && cd $$(pwd -P) && \
 	gatesyn ref --top check_lane $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
-	  --findings inputs/reference.found -o inputs/reference.v $(abspath $(RTL_check_lane)) > reference.log 2>&1 && \
+	  --findings inputs/reference.found -o inputs/reference.v $(abspath $(or $(3),$(RTL_check_lane))) > reference.log 2>&1 && \
 	tclsh $(abspath tools/strip_ports.tcl) $(2) inputs/netlist.v scan_out && \
-	cp -r $(abspath build/check_lane/synth/hints) inputs/hints && \
+	cp -r $(abspath $(or $(4),build/check_lane/synth/hints)) inputs/hints && \
 	tclsh $(abspath tools/eqcheck_job.tcl) check_lane inputs/hints inputs/reference.found $(EQCHECK_LIBS) > job.yaml && \
 	eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
 	grep Verdict $(1)/eqcheck.log
