@@ -75,7 +75,53 @@ signoff:
 	for check in $(addprefix scan-check-,$(LEVELS)) xcheck flat-timing targets path-classes buffer-table ir-sum; do \
 	  $(MAKE) $$check SCAN_CHECK_STAGE=6_final || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) signoff-eco || failed="$$failed signoff-eco"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+# The late change from the frozen databases: the changed lane's layout and
+# views and the top's GDS with it, the sign-off command on the changed lane and
+# on the top with the changed lane in all four places, and the project's own
+# checks of the frozen design run again with the changed lane.
+ECO_LANE_RESULTS_DIR = build/eco/check_lane/pnr/results/asap7/check_lane/base
+ECO_CHECKS = eco-scan-check eco-xcheck eco-flat-timing eco-targets
+
+.PHONY: signoff-eco $(ECO_CHECKS)
+
+signoff-eco:
+	$(MAKE) eco-synth
+	$(MAKE) eco
+	$(MAKE) eco-equiv
+	failed=""; \
+	for level in check_lane_eco response_checker_eco; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	done; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "signoff-eco: failed:$$failed"; exit 1; }
+
+eco-scan-check:
+	$(MAKE) scan-check-check_lane scan-check-response_checker SCAN_CHECK_STAGE=6_final \
+	  SCAN_CHECK_RESULTS_check_lane=$(abspath $(ECO_LANE_RESULTS_DIR))
+
+eco-xcheck:
+	$(MAKE) xcheck-check_lane xcheck-response_checker XCHECK_RTL=build/eco/tree/rtl
+
+eco-flat-timing:
+	$(MAKE) flat-timing FLAT_REPORTS=$(abspath build/flat_eco/reports) \
+	  FLAT_LANE_NETLIST=$(abspath build/signoff/check_lane_eco/layout/final.v) \
+	  FLAT_LANE_SPEF_SS=$(abspath build/signoff/check_lane_eco/parasitics/SS.spef) \
+	  FLAT_LANE_SPEF_FF=$(abspath build/signoff/check_lane_eco/parasitics/FF.spef) \
+	  FLAT_TOP_NETLIST=$(abspath build/signoff/response_checker_eco/layout/final.v) \
+	  FLAT_TOP_SPEF_SS=$(abspath build/signoff/response_checker_eco/parasitics/SS.spef) \
+	  FLAT_TOP_SPEF_FF=$(abspath build/signoff/response_checker_eco/parasitics/FF.spef)
+
+eco-targets:
+	$(MAKE) targets TARGETS_DIR=$(abspath build/targets_eco) LANE_VIEWS=$(abspath build/eco/check_lane/abstract) \
+	  FINAL_DEF_check_lane=$(abspath build/signoff/check_lane_eco/layout/final.def) \
+	  SPEF_check_lane=$(abspath build/signoff/check_lane_eco/parasitics/SS.spef) \
+	  FINAL_DEF_response_checker=$(abspath build/signoff/response_checker_eco/layout/final.def) \
+	  SPEF_response_checker=$(abspath build/signoff/response_checker_eco/parasitics/SS.spef)
 
 # Static drop through both levels: each partition's own drop added to the
 # top's at that partition's pins, per rail, from the sign-off runs.

@@ -15,13 +15,15 @@ model = ["build/eco/tree/tb/macros/fakeram7_64x256.sv"]
 # the ECO's netlist from the patched RTL and its layout from the frozen one
 [files]
 synth = "build/eco/check_lane/synth/check_lane.v"
-def = "build/eco/check_lane/results/6_final.def"
-gds = "build/eco/check_lane/results/6_final.gds"
+def = "build/eco/check_lane/pnr/results/asap7/check_lane/base/6_final.def"
+gds = "build/eco/check_lane/pnr/results/asap7/check_lane/base/6_final.gds"
 
+# No frozen cell is moved or removed and no register is added; ten offset and
+# start registers take their SLVT twins, of the same footprint.
 [frozen]
 start = "build/check_lane/pnr/results/asap7/check_lane/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the late change enters the routed lane as an ECO; its outline, pins, pin order and ports stay as frozen"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the late change enters the routed lane as an ECO; its outline, pins, pin order, ports, placement and clock tree stay as frozen"
 
 # scan flip-flops and chains are added in the layout, so the netlists compare
 # in functional mode

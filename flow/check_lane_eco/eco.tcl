@@ -97,6 +97,17 @@ proc eco_add_cell { name master } {
   lappend ::eco_added $name
 }
 
+proc eco_swap_master { instance master } {
+  set cell [$::eco_db findMaster $master]
+  if { $cell == "NULL" } {
+    error "eco: no master $master"
+  }
+  set inst [eco_instance $instance]
+  if { ![$inst swapMaster $cell] } {
+    error "eco: $instance cannot take $master"
+  }
+}
+
 proc eco_add_net { name } {
   odb::dbNet_create $::eco_block $name
 }
