@@ -132,10 +132,11 @@ IR_SUM_INSTANCES = u_lane_0=check_lane u_lane_1=check_lane u_lane_2=check_lane u
 ir-sum:
 	python3 scripts/ir_sum.py build/signoff $(IR_SUM_INSTANCES)
 
-# The hand-off views of every level, each from its routed database: GDS, LEF,
-# Liberty for each corner, the routed netlist with scan, SPEF and the SDC of
-# both modes, gathered in build/handoff/LEVEL. The kit has one extraction rule
-# set, so one SPEF serves every corner. Outside CI.
+# The hand-off views of every level, each from its routed database: the
+# database, GDS, LEF, Liberty for each corner, the routed netlist with scan,
+# SPEF and the SDC of both modes, gathered in build/handoff/LEVEL, and those
+# of the changed lane and the top's GDS with it in build/handoff/eco. The kit
+# has one extraction rule set, so one SPEF serves every corner. Outside CI.
 HANDOFF = build/handoff
 
 handoff:
@@ -146,13 +147,22 @@ handoff:
 	for level in $(LEVELS); do \
 	  results=build/$$level/pnr/results/asap7/$$level/base; \
 	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $$results/6_final.odb $(HANDOFF)/$$level/$$level.odb; \
 	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
 	done
-	ls -l $(HANDOFF)/*
+	$(MAKE) eco
+	mkdir -p $(HANDOFF)/eco/check_lane $(HANDOFF)/eco/response_checker
+	results=$(ECO_LANE_RESULTS_DIR); \
+	for kind in odb gds v spef; do cp $$results/6_final.$$kind $(HANDOFF)/eco/check_lane/check_lane.$$kind; done
+	cp build/eco/check_lane/abstract/check_lane.lef build/eco/check_lane/abstract/check_lane_*.lib $(HANDOFF)/eco/check_lane/
+	cp constraints/check_lane_func.sdc constraints/check_lane_shift.sdc $(HANDOFF)/eco/check_lane/
+	cp build/eco/response_checker/pnr/results/asap7/response_checker/base/6_final.gds \
+	  $(HANDOFF)/eco/response_checker/response_checker.gds
+	ls -l $(HANDOFF)/* $(HANDOFF)/eco/*
 
 # The late change: the frozen sources with the patches of eco/ applied, in a
 # copy of their own, so that the frozen design still builds from rtl/.

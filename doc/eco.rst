@@ -340,9 +340,11 @@ These recorded figures bear on the margin:
      - run ``check_lane-signoff-4``
 
 One gate level of 30 ps to 45 ps fits in the margins recorded for the
-comparator. No run records the comparator's own slack on the routed,
-signed-off lane. It is measured on the frozen database as the first step of
-the layout plan, and the patched netlist is timed against it.
+comparator. On the routed frozen lane the layout stage measures +39.5 ps at
+SS in functional mode, on a path from ``offset`` through the byte chain to
+the enable of A's clock gate. The compare gates cost the chain less than
+their own delay, and the flag from ``offset`` and ``start_byte`` set the
+changed lane's slack (section *Layout*).
 
 Tests
 -----
@@ -409,53 +411,80 @@ the flag, a fold that ignores bits 7:6, and a flag taken from the wrong line.
 Layout
 ------
 
-The layout plan is an outline. Its figures are measured once the patch is
-synthesized.
+The change is laid out as a rectification of the frozen routed lane. The
+frozen byte chain, which the flow's repair rebuilt to meet timing, stays as
+it is, and the fold is put on the bit-5 compare of each of the 36 byte pairs.
+make runs the stage as ``make eco`` (target list in ``tools/README.rst``).
 
 1. make applies the patches in ``eco/`` to a copy of the repository and
-   synthesizes the patched lane. That netlist is the reference for
-   equivalence and gives the size of the change. A whole new synthesis
-   renames cells, so the lane is not laid out again from it.
-2. The ECO script opens the frozen routed lane database and measures the
-   comparator's slack there. It then edits the netlist in place. The fold
-   goes onto the bit-5 compare of each of the 36 byte pairs, found by tracing
-   from the kept registers ``u_compare.data``, and the letter tests and
-   selects of the flag are added. Where synthesis has merged a bit-5 compare
-   into a larger gate, the equality of that pair is replaced whole.
-3. Cells of the four spare groups around the comparator are used where their
-   type fits. Each group holds 28 gates and 2 flip-flops, 112 gates in all,
-   and the rest of the change takes new cells.
-4. Every unchanged cell is set locked, the new and changed cells are placed
-   by detailed placement, and the locked cells are set placed again. Filler
-   is removed before and inserted after.
-5. Global routing runs in incremental mode, the wires of every net whose pins
-   changed or moved are removed, and detailed routing routes them again.
-   Timing repair is confined to the changed paths.
-6. The lane's views are written again. The abstract must equal the frozen
-   one, and the Liberty views and the netlist, parasitics and GDS are new.
-7. The top is not edited. Its ECO sign-off takes the ECO lane's views for all
-   four instances, and flat timing runs across both levels with the ECO
-   lane's netlist and parasitics.
+   synthesizes the patched lane (``make eco-synth``). That netlist is the
+   reference for equivalence. A whole new synthesis renames cells, so the
+   lane is not laid out again from it.
+2. ``scripts/eco_rectify.py`` finds the 36 compares in the frozen routed
+   netlist by simulation. It sets the word register ``data``, the window
+   registers ``a_data`` and ``b_data`` and a one-hot, two-hot or sparse
+   ``offset_hot`` to 4,096 random patterns, computes bit 5 of each template
+   byte as the RTL selects it, and takes for each pair the one net that
+   equals that bit XOR or XNOR bit 5 of the received byte. It stops unless
+   each pair has exactly one such net, driven and read by logic cells alone.
+   In the routed lane of ``make-signoff-3`` the 36 nets are 30 AO32, 5 XOR2
+   and 1 XNOR2 outputs, 17 of them true when the bits agree and 19 when they
+   differ.
+3. The flag of each template byte and the letter test of each received byte
+   are written as their own small module (``eco/header_fold.sv``) from the
+   frozen registers' inverted outputs, and synthesized alone for delay
+   (``eco/header_fold.sdc``). The script adds its cells, a buffer on each
+   register output that feeds three or more of them, and one gate on each
+   compare: ``AO21`` (compare, or flag and letter) where the compare is true
+   when the bits agree, ``OA21`` (compare, and not both) where it is true
+   when they differ. The compare's loads move to the gate's output.
+4. The offset and start registers, whose clock comes through a clock gate and
+   arrives 180 ps after the comparator's clock gate enable is captured, start
+   the fold's longest path. They take their SLVT twins, which have the same
+   footprint and pins.
+5. ``flow/check_lane_eco/eco.tcl`` opens the frozen database, measures its
+   timing with extracted parasitics, applies the edits, places each new cell
+   at the centroid of what it connects to, and legalizes the new cells with
+   every other cell locked. Global routing runs in incremental mode, the
+   wires of every net whose pins changed are removed, and detailed routing
+   routes them. The routed repair of the frozen flow then runs with every
+   frozen cell and unchanged net held, and fill and supplies are added.
+6. The lane's views are written again (``make eco-abstract``). The LEF equals
+   the frozen one. The top keeps its database, and its GDS is merged again
+   with the changed lane (``make eco-top-gds``).
 
-The lane and the top each have an ECO sign-off configuration, with the
-frozen design's limits and a ``[frozen]`` table whose start is the frozen
-routed database of that level. For the lane the table keeps the ports, pins,
-pin order, outline, placement and clock tree, and lists the comparator cells
-that the edit removes, with that reason. For the top it keeps the whole
-database. The engine is unchanged, and its frozen sign-off stands. The
-equivalence check proves the ECO's routed lane netlist equal to the patched
-RTL, and the RTL comparison runs against the patched RTL.
+The spare groups around the comparator are not used: the 222 cells are new,
+placed beside the compares.
 
-State of the layout stage
-~~~~~~~~~~~~~~~~~~~~~~~~~
+.. list-table:: The ECO on the routed lane (``make eco``, layout of ``make-signoff-3``)
+   :header-rows: 1
 
-The first version of the stage (``scripts/eco_patch.py``, which writes the
-database edits, and ``flow/check_lane_eco/eco.tcl``) has been run twice on
-the routed lane of commit ef4db72 and gives no usable database yet; make does
-not call it. The patched lane's synthesis changes the next state of 189
-endpoints (176 flip-flops and 13 clock gate enables), proved one by one
-against the frozen netlist with an SMT solver; 12 more that read the new flag
-were proved unchanged.
+   * - Figure
+     - Value
+   * - cells added
+     - 222: 165 fold cells, 21 input buffers, 36 compare gates; the routed
+       repair adds none
+   * - frozen cells removed, moved
+     - none
+   * - frozen cells resized
+     - 10, the offset and start registers to SLVT
+   * - nets with changed pins, rerouted
+     - 327
+   * - new cells, centroid to row
+     - median 0.46 um, largest 4.14 um
+   * - routing violations after the route and after fill
+     - 0 and 0
+   * - utilization (``report_design_area``)
+     - 11,606 um2, 59%
+   * - setup at SS, functional mode, flow's extraction
+     - +27.5 ps (frozen +39.5 ps)
+   * - hold at FF, functional mode, flow's extraction
+     - +8.1 ps, as frozen
+   * - equivalence with the patched RTL (``make eco-equiv``)
+     - equivalent
+
+Trials
+~~~~~~
 
 .. list-table:: Trials of the layout stage
    :header-rows: 1
@@ -463,34 +492,60 @@ were proved unchanged.
    * - Trial
      - Patch
      - Result
-   * - 1, nets matched by function
+   * - 1, nets matched by function (first generator)
      - 1,174 cells added and 675 removed, 920 frozen nets reused
-     - routed with 0 DRC and no frozen cell moved, but the netlist is not
-       equivalent to the patched RTL (a net matched by random-pattern
-       signature alone, not confirmed), and setup at SS misses by 333 ps,
-       since the copied byte chain adds about 20 unoptimized gate levels
-   * - 2, whole cones of the changed endpoints
+     - routed with 0 DRC, but not equivalent to the patched RTL (a net
+       matched by random-pattern signature alone), and setup at SS missed
+       by 333 ps, since the copied byte chain added about 20 unoptimized
+       gate levels
+   * - 2, whole cones of the changed endpoints (first generator)
      - 5,662 cells added and 979 removed
-     - detailed routing still held about 550 violations after 18 minutes,
-       and the trial was stopped
+     - detailed routing held about 550 violations after 18 minutes, stopped
+   * - 3, rectification, fold synthesized for area
+     - 178 cells added
+     - routed clean, setup -67.8 ps at SS: the flag path from the offset
+       registers (7 levels, 320 ps from a 175 ps clock-to-output) reached
+       the compare gates after the compares
+   * - 4, rectification, fold synthesized for delay, input buffers
+     - 222 cells added
+     - setup +3.0 ps at SS
+   * - 5, as 4 with the offset and start registers in SLVT
+     - 222 cells added, 10 resized
+     - setup +27.5 ps at SS, equivalent to the patched RTL; this is the
+       stage that make runs
 
-The next version confirms every matched net with the solver before the
-layout, and puts the fold at the 36 byte equalities as step 2 above says, so
-that the frozen, repaired byte chain stays.
+Trials 3 and 4 were timed at each compare gate's inputs. The compare input
+(``B``) had at least +45 ps in every pair, so the fold costs the byte chain
+little, and the flag input (``A1``) set the slack.
 
-.. list-table:: ECO targets of the lane
+ECO targets
+~~~~~~~~~~~
+
+The targets follow from the change. Each of the 36 compares takes one gate;
+the flag of 8 template bytes and the letter test of 8 received bytes take
+about 150 to 170 cells from the fold's synthesis, and each register output
+with three or more fold loads takes one buffer, at most 77 (64 data, 5
+offset, 5 start and 3 flag registers). Repair adds hold buffers on new
+paths only. No frozen cell moves or goes, and only the ten offset and start
+registers are resized. Every net whose pins change is rerouted: the 36
+compare nets and their new outputs, the fold's own nets and the register
+outputs that feed it.
+
+.. list-table:: ECO targets of the lane (sign-off goals in ``signoff/check_lane_eco.toml``)
    :header-rows: 1
 
    * - Figure
      - Target
-   * - cells added, removed and resized
-     - to be measured once the patch is synthesized
-   * - cells of the frozen placement moved
-     - none
-   * - nets rerouted
-     - to be measured
+   * - ``cells_added``
+     - at most 300
+   * - ``cells_removed``, ``cells_moved``
+     - 0
+   * - ``cells_resized``
+     - at most 10
+   * - ``nets_rerouted``
+     - at most 450
    * - utilization after routing
-     - the project's bound of the frozen lane, to be measured
+     - at most the project's bound of 60%
    * - setup and hold, flat timing included
      - the frozen limits
 
@@ -508,9 +563,10 @@ Hazards
    * - The frozen lane's routed utilization is 58.6% (``make-signoff-1``)
        against the project's bound of 60%, so the ECO has about 280 um2 of
        cell area to spend.
-     - The ECO's figure is measured by the same check on its routed DEF.
+     - The ECO adds about 50 um2, and its figure is measured by the same
+       check on its routed DEF (``make eco-targets``).
    * - The spare groups hold 112 gates of fixed types and 8 flip-flops.
-     - The fold on 36 pairs is expected to need new cells beside them.
+     - Not used: the fold's cells are new, placed beside the compares.
    * - The bench flips bit 5 to make mismatches.
      - The workload with flagged lines corrupts letters in another bit.
    * - A letter delimiter in a header-name line closes its field in either

@@ -211,11 +211,36 @@ its level. The Makefile builds the levels in stages from a clean checkout:
 ``finish-`` for each partition, and the top is laid out around the
 partitions' abstracts with ``place-``, ``cts-``, ``route-`` and
 ``finish-response_checker``. ``make handoff`` builds every level to GDS,
-writes the top's own LEF and Liberty views, and gathers each level's views
-in ``build/handoff/LEVEL``. The kit has one set of extraction rules, so one
-SPEF serves both corners. The late change
-keeps the lane's outline, pins and macro placement, so its views replace the
-frozen ones without any change to the chip's floorplan.
+writes the top's own LEF and Liberty views, and gathers each level's routed
+database and views in ``build/handoff/LEVEL``. The kit has one set of
+extraction rules, so one SPEF serves both corners. Each Liberty view is
+written in a session with its corner alone, from the level's SDC without its
+driving cell, so that the fast view carries the fast clock-to-output.
+
+The late change (*Header-name ECO*) changes the lane alone. ``make
+handoff`` also runs the ECO stage on the frozen routed lane and gathers, in
+``build/handoff/eco``, the changed lane's database, GDS, netlist, SPEF, LEF,
+Liberty and SDC, and the top's GDS merged again with it. The changed lane's
+LEF equals the frozen one, its outline, pins, pin order and macro placement
+are kept, and the top's database, netlist and views are those of the frozen
+design, so the chip's floorplan, budgets and top-level views do not change.
+Only the merged GDS and the lane's timing views are new.
+
+.. list-table:: What the views rest on
+   :header-rows: 1
+
+   * - Figure
+     - Basis
+   * - timing of paths through an SRAM
+     - the memories' typical-only views with a derate at each corner, an
+       estimate
+   * - the top's timing in its own sign-off
+     - the partitions' Liberty views at the top, an estimate that flat
+       timing confirms
+   * - flat timing
+     - every level's routed netlist and extracted parasitics, in
+       ``build/flat/reports`` and, with the changed lane, in
+       ``build/flat_eco/reports`` after ``make signoff``
 
 Flat timing
 -----------

@@ -25,6 +25,29 @@ start = "build/check_lane/pnr/results/asap7/check_lane/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the late change enters the routed lane as an ECO; its outline, pins, pin order, ports, placement and clock tree stay as frozen"
 
+# ECO targets, doc/eco.rst: 36 compare gates, the fold's cells and its input
+# buffers; nothing of the frozen lane moved or removed, and only the offset
+# and start registers resized
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
+
 # scan flip-flops and chains are added in the layout, so the netlists compare
 # in functional mode
 [[inserted]]

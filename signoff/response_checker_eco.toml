@@ -14,7 +14,10 @@ synth = "build/response_checker/synth/response_checker.v"
 def = "build/eco/response_checker/pnr/results/asap7/response_checker/base/6_final.def"
 gds = "build/eco/response_checker/pnr/results/asap7/response_checker/base/6_final.gds"
 
+# The top's layout is the frozen DEF itself, copied by make, which the
+# sign-off command does not take as its own start; the frozen routed netlist
+# stands as the start, for ports and every cell and connection.
 [frozen]
-start = "build/response_checker/pnr/results/asap7/response_checker/base/6_final.def"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
-reason = "the late change enters the lanes alone; the top's netlist, placement, outline and pins stay as frozen"
+start = "build/response_checker/pnr/results/asap7/response_checker/base/6_final.v"
+keep = ["ports", "netlist"]
+reason = "the late change enters the lanes alone; the top's ports, netlist and layout stay as frozen"
