@@ -313,4 +313,6 @@ Open points
    * - Scan chain lengths and shift time
      - see *Scan*
    * - Sign-off of the late change
-     - not run yet
+     - every design check passed at both levels (``eco-signoff-1``); the
+       sign-off command's ``record`` and ``levels`` checks are open until one
+       ``make signoff`` runs both designs in one tree

@@ -59,3 +59,9 @@ check_lane_eco-1-trial3,check_lane,eco route,-67.8,-2798.9,8.1,,0,11602,59
 check_lane_eco-1-trial4,check_lane,eco route,3.0,0.0,8.1,,0,,
 check_lane_eco-1,check_lane,eco route,27.5,0.0,8.1,,0,11606,59
 check_lane_eco-signoff-1,check_lane,sign-off,40.4,0.0,7.9,,0,8719.2,58.7
+make-signoff-3,check_lane,sign-off,46.1,0.0,7.9,,0,8698.1,58.6
+make-signoff-3,script_engine,sign-off,33.5,0.0,2.8,,0,1929.0,54.0
+make-signoff-3,response_checker,sign-off,72.2,0.0,10.2,,0,3227.2,6.7
+make-signoff-3-flat,response_checker,flat timing,19.3,0.0,7.9,,,,
+eco-signoff-1,response_checker,sign-off ECO,72.2,0.0,10.2,,0,3227.2,6.7
+eco-signoff-1-flat,response_checker,flat timing ECO,19.3,0.0,7.9,,,,

@@ -30,6 +30,22 @@ response_checker,setup_slack_ns,0.0722
 response_checker,synth_cells,11104
 response_checker,timed_endpoints,19954
 response_checker,wire_length_um,628128
+response_checker_eco,bench_context_loop_cycles,4
+response_checker_eco,bench_ingress_gbps,217.69
+response_checker_eco,bench_template_latency_cycles,9
+response_checker_eco,cell_area_um2,3227.22
+response_checker_eco,core_area_um2,120313
+response_checker_eco,die_area_um2,205051
+response_checker_eco,excepted_endpoints,8
+response_checker_eco,exceptions,6
+response_checker_eco,hold_slack_ns,0.010219
+response_checker_eco,max_delays_ns,1.176
+response_checker_eco,period_ns,1.176
+response_checker_eco,power_mw,60.8876
+response_checker_eco,setup_slack_ns,0.072269
+response_checker_eco,synth_cells,11104
+response_checker_eco,timed_endpoints,19954
+response_checker_eco,wire_length_um,636923
 script_engine,bench_context_loop_cycles,4
 script_engine,bench_ingress_gbps,217.69
 script_engine,bench_template_latency_cycles,9
