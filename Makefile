@@ -60,6 +60,9 @@ $(foreach level,$(LEVELS),$(eval netlist-$(level): synth-$(level)))
 # level and the project's own checks. Outside CI. Each step runs even when an
 # earlier check failed, and the target fails at the end if any did.
 SIGNOFF_JOBS ?= 8
+# extra options of each whole sign-off run: --record renews runs/signoff.csv,
+# --release applies the release bars
+SIGNOFF_FLAGS ?=
 
 views: finish-check_lane finish-script_engine
 	$(MAKE) abstract-check_lane abstract-script_engine
@@ -70,7 +73,7 @@ signoff:
 	$(MAKE) finish-response_checker
 	failed=""; \
 	for level in check_lane script_engine response_checker; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	for check in $(addprefix scan-check-,$(LEVELS)) xcheck flat-timing targets path-classes buffer-table ir-sum; do \
 	  $(MAKE) $$check SCAN_CHECK_STAGE=6_final || failed="$$failed $$check"; \
@@ -93,7 +96,7 @@ signoff-eco:
 	$(MAKE) eco-equiv
 	failed=""; \
 	for level in check_lane_eco response_checker_eco; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
