@@ -27,7 +27,7 @@ eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   POST_DETAIL_ROUTE_TCL=$(ECO_ROOT)/tools/post_route_repair.tcl \
   ROUTED_HOLD_MARGIN=$(PNR_ROUTED_HOLD_MARGIN) ROUTED_HOLD_MODES="$(PNR_ROUTED_HOLD_MODES)"
 
-.PHONY: eco-synth eco-fold eco-edits eco-layout eco-abstract eco-equiv eco-top-gds eco
+.PHONY: eco-synth eco-fold eco-edits eco-layout eco-abstract eco-equiv eco-top-gds eco eco-image eco-top-abstract
 
 eco: eco-layout eco-abstract eco-top-gds
 
@@ -99,8 +99,27 @@ eco-top-gds: eco-layout
 	rm -rf $(ECO_TOP_WORK)
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_WORK)/logs/asap7/response_checker/base
 	cp $(ECO_FROZEN_TOP)/6_final.def $(ECO_FROZEN_TOP)/6_final.odb $(ECO_FROZEN_TOP)/6_final.v \
-	  $(ECO_FROZEN_TOP)/6_final.sdc $(ECO_TOP_RESULTS)/
+	  $(ECO_FROZEN_TOP)/6_final.sdc $(ECO_FROZEN_TOP)/6_final.spef $(ECO_TOP_RESULTS)/
 	$(MAKE) --no-print-directory -f tools/pnr_top.mk gds-response_checker TOP_WORK=$(ECO_TOP_WORK) \
 	  LANE_VIEWS=$(ECO_BUILD)/check_lane/abstract LANE_GDS=$(ECO_LANE_RESULTS)/6_final.gds > $(ECO_BUILD)/response_checker/gds.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/response_checker/gds.log; exit 1; }
 	test -s $(ECO_TOP_RESULTS)/6_final.gds
+
+# The top's LEF and Liberty on its frozen layout with the changed lane's
+# views, one corner a session, after eco.
+ECO_TOP_VIEWS = $(ECO_BUILD)/response_checker/abstract
+eco-top-abstract:
+	$(MAKE) --no-print-directory -f tools/pnr_top.mk abstract-response_checker TOP_WORK=$(ECO_TOP_WORK) \
+	  LANE_VIEWS=$(ECO_BUILD)/check_lane/abstract TOP_VIEWS=$(ECO_TOP_VIEWS)
+
+# The changed lane's cells, the ECO's own marked: red the fold gates, fold
+# logic and buffers, blue and green the offset and start registers swapped
+# to their SLVT twins.
+ECO_IMAGE = $(ECO_ROOT)/doc/images/check_lane_eco_routed.png
+eco-image: $(ECO_LANE_RESULTS)/6_final.odb
+	echo "read_db $(ECO_LANE_RESULTS)/6_final.odb; write_def $(ECO_LANE)/6_final.def" > $(ECO_LANE)/write_def.tcl
+	$(pnr_script) $(ECO_LANE)/write_def.tcl > $(ECO_LANE)/write_def.log 2>&1 || { tail -5 $(ECO_LANE)/write_def.log; exit 1; }
+	cd $(ECO_ROOT) && DESIGN_DEF=$(ECO_LANE)/6_final.def \
+	  LEF_FILES="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)" \
+	  IMAGE_GROUPS="eco_* u_compare.offset[[]* u_compare.start_byte[[]*" IMAGE_FILE=$(ECO_IMAGE) \
+	  klayout -zz -r scripts/placed_image.py
