@@ -110,8 +110,9 @@ eco-scan-check:
 eco-xcheck:
 	$(MAKE) xcheck-check_lane xcheck-response_checker XCHECK_RTL=build/eco/tree/rtl
 
+ECO_FLAT_REPORTS = $(abspath build/flat_eco/reports)
 eco-flat-timing:
-	$(MAKE) flat-timing FLAT_REPORTS=$(abspath build/flat_eco/reports) \
+	$(MAKE) flat-timing FLAT_REPORTS=$(ECO_FLAT_REPORTS) \
 	  FLAT_LANE_NETLIST=$(abspath build/signoff/check_lane_eco/layout/final.v) \
 	  FLAT_LANE_SPEF_SS=$(abspath build/signoff/check_lane_eco/parasitics/SS.spef) \
 	  FLAT_LANE_SPEF_FF=$(abspath build/signoff/check_lane_eco/parasitics/FF.spef) \
@@ -135,37 +136,49 @@ IR_SUM_INSTANCES = u_lane_0=check_lane u_lane_1=check_lane u_lane_2=check_lane u
 ir-sum:
 	python3 scripts/ir_sum.py build/signoff $(IR_SUM_INSTANCES)
 
-# The hand-off views of every level, each from its routed database: the
+# The hand-off views of both designs, each from its routed database, in
+# build/handoff/frozen and build/handoff/eco, a folder a level: the
 # database, GDS, LEF, Liberty for each corner, the routed netlist with scan,
-# SPEF and the SDC of both modes, gathered in build/handoff/LEVEL, and those
-# of the changed lane and the top's GDS with it in build/handoff/eco. The kit
-# has one extraction rule set, so one SPEF serves every corner. Outside CI.
+# SPEF and the SDC of both modes; the partitions' port budgets by mode in
+# budgets/, and flat timing in both modes at SS and FF in flat/, on the
+# sign-off runs' netlists and parasitics, so after make signoff. The changed design is the changed lane,
+# the frozen engine, and the frozen top's layout with its GDS merged again
+# and its views written over the changed lane's. The kit has one extraction
+# rule set, so one SPEF serves every corner. Outside CI.
 HANDOFF = build/handoff
+HANDOFF_ROOT = $(abspath $(HANDOFF))
+routed = build/$(1)/pnr/results/asap7/$(1)/base
+ECO_TOP_RESULTS_DIR = build/eco/response_checker/pnr/results/asap7/response_checker/base
+
+# $(1) design, $(2) level, $(3) routed results, $(4) LEF and Liberty folder
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)/$(2)
+	for kind in odb gds v spef; do cp $(3)/6_final.$$kind $(HANDOFF)/$(1)/$(2)/$(2).$$kind || exit 1; done
+	cp $(4)/$(2).lef $(4)/$(2)_*.lib $(HANDOFF)/$(1)/$(2)/
+	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/
+
+endef
 
 handoff:
+	for level in $(LEVELS) check_lane_eco response_checker_eco; do \
+	  test -s build/signoff/$$level/layout/final.v || { echo "handoff: no sign-off run of $$level in build/signoff: run make signoff first"; exit 1; }; \
+	done
 	$(MAKE) views
 	$(MAKE) finish-response_checker
 	$(MAKE) abstract-response_checker
-	rm -rf $(HANDOFF)
-	for level in $(LEVELS); do \
-	  results=build/$$level/pnr/results/asap7/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $$results/6_final.odb $(HANDOFF)/$$level/$$level.odb; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
-	done
 	$(MAKE) eco
-	mkdir -p $(HANDOFF)/eco/check_lane $(HANDOFF)/eco/response_checker
-	results=$(ECO_LANE_RESULTS_DIR); \
-	for kind in odb gds v spef; do cp $$results/6_final.$$kind $(HANDOFF)/eco/check_lane/check_lane.$$kind; done
-	cp build/eco/check_lane/abstract/check_lane.lef build/eco/check_lane/abstract/check_lane_*.lib $(HANDOFF)/eco/check_lane/
-	cp constraints/check_lane_func.sdc constraints/check_lane_shift.sdc $(HANDOFF)/eco/check_lane/
-	cp build/eco/response_checker/pnr/results/asap7/response_checker/base/6_final.gds \
-	  $(HANDOFF)/eco/response_checker/response_checker.gds
-	ls -l $(HANDOFF)/* $(HANDOFF)/eco/*
+	$(MAKE) eco-top-abstract
+	rm -rf $(HANDOFF)
+	$(foreach level,$(LEVELS),$(call handoff_level,frozen,$(level),$(call routed,$(level)),build/$(level)/abstract))
+	$(call handoff_level,eco,check_lane,$(ECO_LANE_RESULTS_DIR),build/eco/check_lane/abstract)
+	$(call handoff_level,eco,script_engine,$(call routed,script_engine),build/script_engine/abstract)
+	$(call handoff_level,eco,response_checker,$(ECO_TOP_RESULTS_DIR),build/eco/response_checker/abstract)
+	$(MAKE) port-budgets BUDGETS_DIR=$(HANDOFF_ROOT)/frozen/budgets
+	$(MAKE) port-budgets BUDGETS_DIR=$(HANDOFF_ROOT)/eco/budgets \
+	  BUDGETS_NETLIST_check_lane=$(abspath $(ECO_LANE_RESULTS_DIR))/6_final.v
+	$(MAKE) flat-timing FLAT_REPORTS=$(HANDOFF_ROOT)/frozen/flat
+	$(MAKE) eco-flat-timing ECO_FLAT_REPORTS=$(HANDOFF_ROOT)/eco/flat
+	ls -l $(HANDOFF)/frozen/* $(HANDOFF)/eco/*
 
 # The late change: the frozen sources with the patches of eco/ applied, in a
 # copy of their own, so that the frozen design still builds from rtl/.
