@@ -15,6 +15,18 @@ proc top_register_reference {clock} {
     if {![dict exists $top_cells [get_full_name [get_cells -of_objects $pin]]]} {
       continue
     }
+    # all_registers -rise_clock also lists the registers of clocks generated
+    # from this one; a reference pin that this clock does not reach would
+    # count the port delays from no latency at all
+    set reached 0
+    foreach pin_clock [get_property $pin clocks] {
+      if {[get_name $pin_clock] == $clock} {
+        set reached 1
+      }
+    }
+    if {!$reached} {
+      continue
+    }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     dict set latencies $pin [expr {($early + $late) / 2.0}]
