@@ -210,21 +210,44 @@ its level. The Makefile builds the levels in stages from a clean checkout:
 ``synth-LEVEL``, then ``floorplan-``, ``place-``, ``cts-``, ``route-`` and
 ``finish-`` for each partition, and the top is laid out around the
 partitions' abstracts with ``place-``, ``cts-``, ``route-`` and
-``finish-response_checker``. ``make handoff`` builds every level to GDS,
-writes the top's own LEF and Liberty views, and gathers each level's routed
-database and views in ``build/handoff/LEVEL``. The kit has one set of
-extraction rules, so one SPEF serves both corners. Each Liberty view is
-written in a session with its corner alone, from the level's SDC without its
-driving cell, so that the fast view carries the fast clock-to-output.
+``finish-response_checker``. The kit has one set of extraction rules, so one
+SPEF serves both corners. Each Liberty view is written in a session with its
+corner alone, from the level's SDC without its driving cell, so that the
+fast view carries the fast clock-to-output.
 
-The late change (*Header-name ECO*) changes the lane alone. ``make
-handoff`` also runs the ECO stage on the frozen routed lane and gathers, in
-``build/handoff/eco``, the changed lane's database, GDS, netlist, SPEF, LEF,
-Liberty and SDC, and the top's GDS merged again with it. The changed lane's
-LEF equals the frozen one, its outline, pins, pin order and macro placement
-are kept, and the top's database, netlist and views are those of the frozen
-design, so the chip's floorplan, budgets and top-level views do not change.
-Only the merged GDS and the lane's timing views are new.
+``make handoff``, run after ``make signoff`` in the same tree, builds both
+designs to GDS and gathers their views, one folder a design and in it one a
+level:
+
+.. list-table:: ``build/handoff``
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``frozen/LEVEL``, ``eco/LEVEL``
+     - for ``check_lane``, ``script_engine`` and ``response_checker``:
+       ``LEVEL.odb`` (routed database), ``LEVEL.gds``, ``LEVEL.v`` (routed
+       netlist with scan), ``LEVEL.spef``, ``LEVEL.lef``,
+       ``LEVEL_slow.lib`` and ``LEVEL_fast.lib`` (the partitions also
+       ``LEVEL_typical.lib``), ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``
+   * - ``frozen/budgets``, ``eco/budgets``
+     - each partition's port budgets by mode
+       (``LEVEL_MODE_budgets.sdc``): its clocks and every port's input or
+       output delay, load and driving cell, resolved to numbers on its
+       routed netlist by ``scripts/port_budgets.tcl``
+   * - ``frozen/flat``, ``eco/flat``
+     - flat timing in both modes at SS and FF (*Flat timing*), on the
+       sign-off runs' netlists and parasitics: ``summary.txt`` and, for each
+       session, the worst paths and every violation
+
+The late change (*Header-name ECO*) changes the lane alone. The ECO design
+is the changed lane (the ECO stage on the frozen routed lane), the frozen
+engine, and the frozen top's database, netlist and SPEF with its GDS merged
+again with the changed lane and its LEF and Liberty written again over the
+changed lane's views. The changed lane's LEF equals the frozen one, and its
+outline, pins, pin order and macro placement are kept, so the chip's
+floorplan and budgets do not change. The merged GDS, the lane's database,
+netlist, SPEF and timing views, and the top's timing views are new.
 
 .. list-table:: What the views rest on
    :header-rows: 1
@@ -238,9 +261,13 @@ Only the merged GDS and the lane's timing views are new.
      - the partitions' Liberty views at the top, an estimate that flat
        timing confirms
    * - flat timing
-     - every level's routed netlist and extracted parasitics, in
-       ``build/flat/reports`` and, with the changed lane, in
-       ``build/flat_eco/reports`` after ``make signoff``
+     - every level's routed netlist and the sign-off runs' extracted
+       parasitics, in ``build/flat/reports`` and, with the changed lane, in
+       ``build/flat_eco/reports`` after ``make signoff``, and run again by
+       ``make handoff`` into ``build/handoff/*/flat``
+   * - port budgets
+     - the partitions' SDC as written, resolved on the routed netlist; the
+       budgets themselves are derived in *Port budgets*
 
 Flat timing
 -----------

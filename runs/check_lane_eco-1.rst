@@ -96,7 +96,7 @@ Result
    * - utilization (``report_design_area``)
      - 58.6%
      - 59%
-   * - equivalence with the patched RTL (eqcheck, sign-off ``equiv`` and
+   * - equivalence with the patched RTL (the equivalence tool, sign-off ``equiv`` and
        ``rtl``)
      -
      - equivalent
