@@ -48,6 +48,10 @@ pin's ``clocks`` property). The same four sessions on the same results:
    shift SS    setup +542.5 ps   hold +17.5 ps   PASS
    shift FF    setup +795.7 ps   hold +8.1 ps    PASS
 
-Only the failing session changed. The hand-off's flat timing now runs on
+Only the failing session changed. On the sign-off runs' outputs of
+``make-signoff-4`` (commit 864b627, before the fix), the fixed constraints
+read func SS setup +19.2 ps against +19.3 ps with the old ones, and the
+other three sessions the same figures (func FF +222.2/+7.9 ps, shift SS
++548.4/+17.7 ps, shift FF +796.9/+7.9 ps). The hand-off's flat timing now runs on
 the sign-off runs' netlists and parasitics, as ``make signoff`` does, so
 ``make handoff`` follows ``make signoff`` in the same tree.
