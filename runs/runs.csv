@@ -67,3 +67,4 @@ eco-signoff-1,response_checker,sign-off ECO,72.2,0.0,10.2,,0,3227.2,6.7
 eco-signoff-1-flat,response_checker,flat timing ECO,19.3,0.0,7.9,,,,
 flat-timing-3,response_checker,flat timing (layout inputs),-78.3,-192.8,-278.2,,,,
 flat-timing-3-fixed,response_checker,flat timing (layout inputs),39.5,0.0,8.1,,,,
+make-signoff-4,all,sign-off record,,,,,,,

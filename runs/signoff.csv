@@ -9,11 +9,26 @@ check_lane,excepted_endpoints,0
 check_lane,exceptions,2
 check_lane,hold_slack_ns,0.007878
 check_lane,period_ns,1.176
-check_lane,power_mw,13.6608
+check_lane,power_mw,13.6461
 check_lane,setup_slack_ns,0.046121
 check_lane,synth_cells,39446
 check_lane,timed_endpoints,53332
-check_lane,wire_length_um,389877
+check_lane,wire_length_um,383317
+check_lane_eco,bench_context_loop_cycles,4
+check_lane_eco,bench_ingress_gbps,217.69
+check_lane_eco,bench_template_latency_cycles,9
+check_lane_eco,cell_area_um2,8719.2
+check_lane_eco,core_area_um2,19772.8
+check_lane_eco,die_area_um2,20384.9
+check_lane_eco,excepted_endpoints,0
+check_lane_eco,exceptions,2
+check_lane_eco,hold_slack_ns,0.007878
+check_lane_eco,period_ns,1.176
+check_lane_eco,power_mw,13.6345
+check_lane_eco,setup_slack_ns,0.040405
+check_lane_eco,synth_cells,39487
+check_lane_eco,timed_endpoints,53332
+check_lane_eco,wire_length_um,385955
 response_checker,bench_context_loop_cycles,4
 response_checker,bench_ingress_gbps,217.69
 response_checker,bench_template_latency_cycles,9
@@ -25,11 +40,11 @@ response_checker,exceptions,6
 response_checker,hold_slack_ns,0.010219
 response_checker,max_delays_ns,1.176
 response_checker,period_ns,1.176
-response_checker,power_mw,88.2226
+response_checker,power_mw,88.3309
 response_checker,setup_slack_ns,0.0722
 response_checker,synth_cells,11104
 response_checker,timed_endpoints,19954
-response_checker,wire_length_um,628128
+response_checker,wire_length_um,636923
 response_checker_eco,bench_context_loop_cycles,4
 response_checker_eco,bench_ingress_gbps,217.69
 response_checker_eco,bench_template_latency_cycles,9
@@ -41,7 +56,7 @@ response_checker_eco,exceptions,6
 response_checker_eco,hold_slack_ns,0.010219
 response_checker_eco,max_delays_ns,1.176
 response_checker_eco,period_ns,1.176
-response_checker_eco,power_mw,60.8876
+response_checker_eco,power_mw,88.3136
 response_checker_eco,setup_slack_ns,0.072269
 response_checker_eco,synth_cells,11104
 response_checker_eco,timed_endpoints,19954
@@ -56,8 +71,8 @@ script_engine,excepted_endpoints,0
 script_engine,exceptions,2
 script_engine,hold_slack_ns,0.002842
 script_engine,period_ns,1.176
-script_engine,power_mw,27.436
+script_engine,power_mw,27.426
 script_engine,setup_slack_ns,0.033479
 script_engine,synth_cells,8867
 script_engine,timed_endpoints,14941
-script_engine,wire_length_um,243854
+script_engine,wire_length_um,243663
