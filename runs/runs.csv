@@ -68,3 +68,6 @@ eco-signoff-1-flat,response_checker,flat timing ECO,19.3,0.0,7.9,,,,
 flat-timing-3,response_checker,flat timing (layout inputs),-78.3,-192.8,-278.2,,,,
 flat-timing-3-fixed,response_checker,flat timing (layout inputs),39.5,0.0,8.1,,,,
 make-signoff-4,all,sign-off record,,,,,,,
+release-1,all,sign-off release,19.2,0.0,7.9,,0,,
+release-1-eco,check_lane,sign-off ECO release,40.4,0.0,7.9,,0,8719.2,58.7
+handoff-2,all,hand-off views,,,,,,,
