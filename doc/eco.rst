@@ -549,6 +549,89 @@ outputs that feed it.
    * - setup and hold, flat timing included
      - the frozen limits
 
+Sign-off
+--------
+
+``make signoff`` runs the ECO stage after the frozen levels, in the same
+tree (``make signoff-eco``): the patched lane's synthesis, the ECO layout,
+the changed lane's views and the top's GDS merged again, equivalence, the
+sign-off command on ``check_lane_eco`` and ``response_checker_eco``, and the
+project's checks with the changed lane. Both configurations include the
+frozen design's locked limits. The release run (``release-1``, commit
+2f5b310) ran it from a clean clone, with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS check_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS response_checker_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table:: The ECO at sign-off (``release-1``)
+   :header-rows: 1
+
+   * - Figure
+     - Changed lane
+     - Frozen lane
+   * - setup, func, SS
+     - +40.4 ps
+     - +46.1 ps
+   * - hold, FF (func and shift)
+     - +7.9 ps
+     - +7.9 ps
+   * - setup, func, FF; hold, SS
+     - +120.4 ps; +17.8 ps
+     - +119.3 ps; +17.8 ps
+   * - cells added, removed, moved, resized
+     - 222, 0, 0, 10 (targets: at most 300, 0, 0, 10)
+     - 
+   * - nets rerouted
+     - 364 (target: at most 450)
+     - 
+   * - ports, pins, pin order, outline, placement, clock tree
+     - 0 changes against the frozen routed lane
+     - 
+   * - cells placed, cell area, utilization
+     - 49,353; 8,719.2 um2; 58.7%
+     - 49,131; 8,698.1 um2; 58.6%
+   * - power (workload, TT)
+     - 13.63 mW
+     - 13.65 mW
+   * - static drop
+     - 0.303%
+     - 0.303%
+   * - synthesized cells of the patched RTL
+     - 39,487
+     - 39,446
+   * - lines, branches; mutants, control mutants
+     - 100%, 99.76%; 90%, 80%
+     - 100%, 99.75%; 90%, 80%
+
+The sign-off ``equiv`` and ``rtl`` checks compare the changed lane's routed
+netlist with the resynthesized patched RTL and with the patched RTL itself.
+The sign-off bench of ``check_lane_eco`` is the patched bench: the
+directed header-name phases of the section *Tests* run at the end of the
+``captures`` test, and the workload flags four lines as header names and
+sends a quarter of their letters in the other case. Every test passed, and
+the workload still gives 217.69 Gb/s, a template latency of 9 cycles and a
+context loop of 4. The seven mutant survivors of ``check_lane_eco`` are the
+frozen lane's seven (three of all mutants, four in control logic), at the
+patched sources' line numbers; none lies in the fold, and the one in
+``lane_compare`` is the frozen capture-mark term ``~tend[k-2]``, listed with
+its reason in *Verification of the response checker*.
+
+At the top, ``response_checker_eco`` passed every check with the changed
+lane's views in all four places: the frozen table (the top's ports and
+netlist, 0 changes against the frozen routed netlist), ``levels`` (the
+engine's and the changed lane's sign-off reports of the same tree say
+PASS), setup +72.3 ps and hold +10.2 ps, 0 DRC markers, 88.31 mW and a
+static drop of 1.258%, as frozen. The project's checks with the changed
+lane passed: scan shift (lane 2 of 2 chains, top 12 of 12), four-state
+reset (lane 6 of 6 outputs, top 9 of 9), flat timing with the changed lane
+in all four places (func SS +19.2 ps and +17.7 ps, func FF +222.2 ps and
++7.9 ps, shift SS +548.4 ps, shift FF +796.9 ps; the worst path inside a
+changed lane, ``u_compare.b_data[5]`` to the enable of the comparator's
+clock gate ``u_gate_a``, has +39.9 ps), and
+the target checks (lane 58.7% routed, 5.2% SLVT, clock tree unchanged).
+
 Hazards
 -------
 

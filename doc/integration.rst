@@ -285,38 +285,43 @@ slack, on an unconstrained endpoint, on a net without parasitics where one
 is needed, or when it ends without a verdict; ``make flat-timing-check``
 shows each of these on a bad input.
 
-.. list-table:: Flat timing on the sign-off runs ``check_lane-signoff-4``, ``script_engine-signoff-3`` and ``response_checker-signoff-2`` (commit f7a626a)
+.. list-table:: Flat timing on the sign-off runs of ``release-1`` (commit 2f5b310)
    :header-rows: 1
 
    * - Mode, corner
      - Setup slack
      - Hold slack
+     - With the changed lane: setup, hold
      - Verdict
    * - func, SS
-     - +29.3 ps
-     - +45.7 ps
+     - +19.2 ps
+     - +17.7 ps
+     - +19.2 ps, +17.7 ps
      - pass
    * - func, FF
-     - +225.1 ps
-     - +18.3 ps
+     - +222.2 ps
+     - +7.9 ps
+     - +222.2 ps, +7.9 ps
      - pass
    * - shift, SS
-     - +576.4 ps
-     - +45.7 ps
+     - +548.4 ps
+     - +17.7 ps
+     - +548.4 ps, +17.7 ps
      - pass
    * - shift, FF
-     - +817.5 ps
-     - +18.3 ps
+     - +796.9 ps
+     - +7.9 ps
+     - +796.9 ps, +7.9 ps
      - pass
 
-No path misses, and no endpoint is unconstrained. The worst setup path is
-lane 1's last scan flip-flop of chain 0 through its port buffer and eight
-top buffers, upsized by the routed repair, to ``scan_out[6]`` on the south edge, against the 588 ps output
-budget; on the layout of the first whole top run the same path missed by
-4.5 ps, and the top's repair on the routed layout now aims setup at 40 ps.
-The worst hold paths are scan links of the top's own registers
-(``u_ingress``, ``u_event_merge``), at +18.3 ps at FF. Each session takes
-about 15 s on two threads and 1.3 GB.
+No path misses, and no endpoint is unconstrained. The worst setup path in
+functional mode is lane 1's last scan flip-flop of chain 1
+(``u_registers.cfg_rsp_rdata[7]``) through its port buffer and the top's
+buffers to ``scan_out[7]`` on the south edge, against the output budget;
+the worst register-to-register path is inside each lane, at +50.4 ps. In
+shift mode the reset synchronizers' inputs are the worst setup paths
+(+548.4 ps). The worst hold paths are scan links inside the lanes: +17.7 ps
+at SS and +7.9 ps at FF, as in the lane's own sign-off run.
 
 Open points
 -----------
@@ -335,11 +340,18 @@ Open points
    * - Power per instance, and for eight
      - measured on each level's own workload at TT (see *Eight instances*)
    * - Hand-off views
-     - ``make handoff`` built every view from a clean checkout of commit
-       503b430; the routed layouts equal the signed-off ones
+     - ``make handoff`` built both designs' views in the tree of the release
+       run (``handoff-2``, commit 2f5b310); the partitions' LEF and
+       Liberty and every level's DEF equal what sign-off judged, and the
+       GDS differ only in their dates; the top's own LEF and Liberty are
+       not read by sign-off
    * - Scan chain lengths and shift time
      - see *Scan*
    * - Sign-off of the late change
-     - every design check passed at both levels (``eco-signoff-1``); the
-       sign-off command's ``record`` and ``levels`` checks are open until one
-       ``make signoff`` runs both designs in one tree
+     - SIGNOFF PASS at both levels under the release bars (``release-1``);
+       the changed lane's LEF equals the frozen one, so outline, pins and
+       budgets do not change
+   * - DRC coverage
+     - the sign-off command's deck runs on a fifth of each die's windows,
+       drawn at random; the chip's own full-die DRC of the merged GDS is
+       still to run
