@@ -16,7 +16,12 @@ the testbench run, or the sign-off or floorplan check or layout run, that
 covers the case. ER-1 to ER-8 came from the review of the header-name ECO's
 plan (*Header-name ECO*), by a reviewer who had only the requirements and
 that plan; the runs that cover them are in the ECO's bench patch
-(``eco/bench.patch``), as phases of its ``captures`` run.
+(``eco/bench.patch``), as phases of its ``captures`` run. MR-1 to MR-9 came
+from the review of the metal-only ECO's plan (*Metal-only ECO*), by a
+reviewer who had the requirements, the interface and that plan. The reviewer
+applied the plan's connections to the routed lane and timed it with wiring
+estimated from placement, which read 17 ps to 28 ps below the sign-off
+figures on the flag paths.
 
 .. list-table::
    :header-rows: 1
@@ -341,3 +346,76 @@ that plan; the runs that cover them are in the ECO's bench patch
      - The frozen lane now ends at 58.6% (``scan-hold-1``); the ECO's target
        is the same bound.
      - the own utilization check on the ECO lane
+   * - MR-1
+     - The plan's register sent its output and its inverter 80 um to group 1
+       and 36 um to group 0. With 15.6 fF and 250 ps of slew on the
+       flip-flop's output, the path from ``EXACT_CASE`` through the fold
+       missed setup by 155.5 ps (estimated).
+     - major
+     - ``EXACT_CASE`` and its inverter sit in group 2 beside the flag gates,
+       and group 1 takes its value through a buffer. The path keeps
+       +67.0 ps (``metal-eco-1``).
+     - layout stage and sign-off timing of ``check_lane_metal_eco``
+   * - MR-2
+     - An OR2 after each flag buffer drives the buffer's loads and costs 53 ps
+       to 64 ps, and the next flag's path fell to -30.1 ps (estimated).
+     - major
+     - The gates stand between the flag registers and their buffers, in group
+       2 beside the registers, and drive one input each. The next flag's
+       path keeps +18.9 ps (``metal-eco-1``).
+     - layout stage and sign-off timing of ``check_lane_metal_eco``
+   * - MR-3
+     - The offset-7 decode taps the OR3 and AND4 of ``known``, which lie on
+       the read path of ``cfg_rsp_rdata[0]``. With the long wire and the AO21
+       detour that path went from +346.8 ps to -28.9 ps (estimated).
+     - major
+     - The AO21's output is buffered for the wire back, and the path keeps
+       +26.9 ps after routing (``metal-eco-1``). A decode registered at the
+       port, which loads no net of the read path, missed the port budget by
+       72.1 ps (``metal-eco-trial-port-decode``), so the taps stay.
+     - layout stage and sign-off timing of ``check_lane_metal_eco``
+   * - MR-4
+     - The reset register's output, with seven loads, reached 336 ps of slew
+       with the wire to group 1 (estimated), against the 320 ps limit.
+     - major
+     - After routing the lane's worst slew is 292 ps, at that tap. The true
+       reset from the frozen inverter ``net1649``, inverted again in group
+       1, moved the worst to 288 ps on another tap, and was not kept.
+     - sign-off slew check of ``check_lane_metal_eco``
+   * - MR-5
+     - The plan said that two capture cycles could load the bit. The
+       write-data register is outside the chains too, so setting the bit to
+       1 takes three.
+     - minor
+     - *Metal-only ECO*, section *Scan*, states the depths. No pattern
+       generation was run.
+     - none, listed as open
+   * - MR-6
+     - ``cfg_req_wdata[0]`` has no port buffer, so the pin carries the 92 um
+       wire, about 16 fF against 1 fF, and the top's drivers were timed with
+       the old view.
+     - minor
+     - The pin's load is stated, and the top's and the flat timing use the
+       changed lane's views.
+     - sign-off of ``response_checker_metal_eco`` and flat timing
+   * - MR-7
+     - The interface left open the outcome for a segment sent before the
+       AXI write response whose compare starts after the change.
+     - minor
+     - The section and *Requests that meet* state it: either value, or split
+       at the cycle of the change.
+     - the bench's run of a write during traffic
+   * - MR-8
+     - The goal of 50 rerouted nets rested on the neighbour rate of short
+       nets.
+     - minor
+     - The layout stage holds every other net's wires, so the goal is the 40
+       nets whose pins change.
+     - sign-off ``frozen`` figures of ``check_lane_metal_eco``
+   * - MR-9
+     - The plan called the spare flip-flops LVT and said a reset of three
+       cycles clears the bit; the sign-off configuration's entry for unread
+       write data named the whole bus.
+     - minor
+     - The text is corrected, and the entry names bits 31:1.
+     - sign-off ``design`` and netlist items of ``check_lane_metal_eco``

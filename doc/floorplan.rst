@@ -795,8 +795,8 @@ puts every memory pin on an M4 track.
 Four groups of spare cells are created after global placement, around the
 median location of the comparator's cells, one group in each quadrant at
 half the comparator's spread. A group holds four NAND2, NOR2 and INV, two
-each of AND2, OR2, XOR2, XNOR2, AOI22, OAI22, AO21 and BUF, and two SDFHx1,
-all LVT. Every input but a clock pin is tied low by one tie cell per group,
+each of AND2, OR2, XOR2, XNOR2, AOI22, OAI22, AO21 and BUF, and two SDFHx1.
+The gates are LVT, and the flip-flops end as RVT with the other registers. Every input but a clock pin is tied low by one tie cell per group,
 and the gates and tie cells are dont_touch. The spare flip-flops are clocked
 from ``clk`` and stay out of the scan chains. They are left free of
 dont_touch, because the tree builder stops at a dont_touch register.

@@ -616,6 +616,63 @@ against either step.
      - most cycles from a segment's last word leaving the gearbox to its
        updated context being visible to a following segment, not counting
        cycles in which the lane is held by back-pressure
+   * - 0x01C
+     - ``COMPARE_CONTROL``
+     - RW
+     - metal-only ECO design only, see below; unused in the other designs
+
+Offset 0x01C and offsets 0x028 to 0x3FC are unused in the frozen design and
+the header-name ECO design.
+
+Exact-case control (metal-only ECO)
+-----------------------------------
+
+The metal-only ECO design gives each lane one read-write register,
+``COMPARE_CONTROL`` at offset 0x01C, with which software can turn the
+header-name rule off in that lane. The rest of the design is the header-name
+ECO design.
+
+.. list-table:: ``COMPARE_CONTROL``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 0
+     - ``EXACT_CASE``
+     - 0
+     - 1: every template line compares exactly, as in the frozen design,
+       whatever its bit 50. 0: header-name lines compare without regard to
+       case, as in the header-name ECO design
+   * - 31:1
+     - reserved
+     - 0
+     - read 0, writes ignored
+
+A read returns the register with OKAY. A write with a full strobe gets OKAY
+and sets ``EXACT_CASE`` to bit 0 of the write data. A write with a partial
+strobe gets SLVERR and has no effect, as at every other address. The core
+reset (``rst_n``) clears the register, and the first access after the reset
+reads 0. A write to ``COMPARE_CONTROL`` clears no counter, and a write to a
+counter leaves ``COMPARE_CONTROL`` as it is. Every other lane offset keeps its
+response: the counters at 0x000 to 0x018, 0x020 and 0x024 are read-only and
+cleared by any write, and offsets 0x028 to 0x3FC answer SLVERR.
+
+``EXACT_CASE`` is applied to each byte compare as it is made. A new value is
+in force from the ``clk`` cycle in which the lane returns the write's
+response to the top, which is before the AXI write response. Every segment
+whose first beat is sent on ``seg_`` after the AXI write response has been
+received is therefore compared under the new value, in every lane that took
+the write. A segment that was sent before the AXI write response can be
+compared wholly under the old value, wholly under the new one, or split: its
+bytes compared before the cycle of the change take the old value and the rest
+the new one. This holds both for a segment that the lane is comparing when
+the value changes and for one that still waits in the ingress buffer. The
+verdict of such a segment is pass, or a mismatch at a byte that is unequal
+under at least one of the two values, and every byte that is equal under both
+values behaves as under either. Captured bytes, events and counters follow
+the same rule byte by byte.
 
 Requests that meet
 ------------------
@@ -641,6 +698,19 @@ Requests that meet
      - write first
    * - an AXI access and ``rst_n``
      - see the reset table
+   * - a write to ``COMPARE_CONTROL`` and a segment sent before its AXI
+       write response, being compared or waiting (metal-only ECO)
+     - bytes compared from the cycle of the lane's response on use the new
+       value, earlier bytes the old one, so the segment takes either value
+       or both (section *Exact-case control (metal-only ECO)*)
+   * - a write to ``COMPARE_CONTROL`` and a segment sent after its AXI write
+       response
+     - the new value
+   * - a write to ``COMPARE_CONTROL`` and an event that a counter counts
+     - the counter counts the event, and the write clears no counter
+   * - ``COMPARE_CONTROL`` and ``rst_n``
+     - the reset clears ``EXACT_CASE``; a write that is on the core side
+       when ``rst_n`` asserts gets SLVERR, as in the reset table
 
 Partition ports
 ---------------

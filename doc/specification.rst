@@ -380,6 +380,40 @@ added. The equality stays between the comparator's registers and its output
 registers, so the latencies, the throughput and the context loop are those
 of the frozen design.
 
+Exact-case control (metal-only ECO)
+===================================
+
+The second late change lets software turn the header-name rule off per lane,
+for a test profile that needs exact case or a lane whose fold misbehaves.
+Each lane gains ``COMPARE_CONTROL.EXACT_CASE`` at offset 0x01C, defined in
+*Interface of the response checker*, section *Exact-case control (metal-only
+ECO)*. The change is made on the routed lane of the header-name ECO with its
+base layers taken as final, from the spare cells that the frozen lane already
+holds, and only metal and via layers change. The steps are given in
+*Metal-only ECO*.
+
+The register sits in the lane's register unit. A write to offset 7 of the
+request registers loads it from bit 0 of the write data, which gets a port
+register of its own, like the request's valid, write and address bits. The
+register unit's own reset stage clears it. A read of offset 7 returns it in
+bit 0, and the response to offset 7 is OKAY. The offset decode of the
+counters is unchanged, so a write to offset 7 clears no counter.
+
+The bit acts on the three line flags that the fold reads (the position's
+line, the line after it in A, and B's line). With the bit set, each of them
+reads 0 in the fold, every template byte's header-name flag is 0, and the
+equality is exact. The line flags themselves, the context and the letter test
+are unchanged. The register's output reaches the compare gates through an
+inverter, an OR gate, the flag buffer and the fold's flag select, beside the
+line-flag registers' own path, and no stage is added. A new value therefore acts on
+the byte compares from the cycle after the register is written, which is the
+cycle in which the lane returns the write's response.
+
+The register and the write-data register are spare flip-flops outside the
+scan chains. In shift and capture modes they follow their functional next
+state, so a pattern finds them at a value that only a simulation of the load
+predicts. The cost to test is given in *Metal-only ECO*, section *Scan*.
+
 Counters
 ========
 
