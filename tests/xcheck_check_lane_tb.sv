@@ -24,12 +24,14 @@ module xcheck_check_lane_tb;
   logic [2:0]   vrd_result;
   logic         ev_valid;
   logic [63:0]  ev_data;
+  logic         cfg_req_valid = 1'b0;
+  logic [9:0]   cfg_req_addr = '0;
   logic         cfg_rsp_valid;
   logic         cfg_rsp_error;
   logic [31:0]  cfg_rsp_rdata;
   logic [1:0]   scan_out;
 
-  // every other input idle
+  // every other input idle; the registers are read once at the end
   check_lane dut (
     .clk           (clk),
     .rst           (rst),
@@ -58,9 +60,9 @@ module xcheck_check_lane_tb;
     .ev_valid      (ev_valid),
     .ev_ready      (1'b1),
     .ev_data       (ev_data),
-    .cfg_req_valid (1'b0),
+    .cfg_req_valid (cfg_req_valid),
     .cfg_req_write (1'b0),
-    .cfg_req_addr  ('0),
+    .cfg_req_addr  (cfg_req_addr),
     .cfg_req_wdata ('0),
     .cfg_rsp_valid (cfg_rsp_valid),
     .cfg_rsp_error (cfg_rsp_error),
@@ -106,6 +108,31 @@ module xcheck_check_lane_tb;
       $display("xcheck: %s judged from cycle %0d, known from cycle %0d, unknown in %0d judged cycles",
                NAMES[i], ACTED, known_from[i], unknown[i]);
       if (unknown[i] == 0) begin
+        passed++;
+      end else begin
+        failed++;
+      end
+    end
+
+    // every lane offset read once: response and read data known
+    begin
+      int unknown_reads;
+      unknown_reads = 0;
+      for (int offset = 0; offset < 10; offset++) begin
+        @(negedge clk);
+        cfg_req_valid = 1'b1;
+        cfg_req_addr = 10'(offset);
+        @(negedge clk);
+        cfg_req_valid = 1'b0;
+        @(negedge clk);
+        if (cfg_rsp_valid !== 1'b1 || $isunknown({cfg_rsp_error, cfg_rsp_rdata})) begin
+          $display("xcheck: read of offset %0d: valid %b, error %b, data %h", offset, cfg_rsp_valid,
+                   cfg_rsp_error, cfg_rsp_rdata);
+          unknown_reads++;
+        end
+      end
+      $display("xcheck: register reads at offsets 0 to 9, %0d with an unknown response", unknown_reads);
+      if (unknown_reads == 0) begin
         passed++;
       end else begin
         failed++;
