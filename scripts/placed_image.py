@@ -1,5 +1,6 @@
 # Run as klayout -zz -r scripts/placed_image.py with DESIGN_DEF, LEF_FILES,
-# IMAGE_GROUPS (instance name patterns, first match wins) and IMAGE_FILE set.
+# IMAGE_GROUPS (instance name patterns, first match wins; @FILE is one group
+# of the names in FILE, one a line) and IMAGE_FILE set.
 import fnmatch
 import os
 import re
@@ -16,7 +17,11 @@ for lef in os.environ["LEF_FILES"].split():
         elif len(words) >= 4 and words[0] == "SIZE" and master:
             sizes[master] = (float(words[1]), float(words[3]))
 
-groups = os.environ.get("IMAGE_GROUPS", "").split()
+groups = []
+for group in os.environ.get("IMAGE_GROUPS", "").split():
+    if group.startswith("@"):
+        group = open(group[1:]).read().split()
+    groups.append(group)
 colours = [0xd62728, 0x1f77b4, 0x2ca02c, 0xff7f0e, 0x9467bd, 0x17becf, 0x8c564b, 0xe377c2]
 
 layout = pya.Layout()
@@ -48,7 +53,8 @@ for name, master, x, y, orientation in re.findall(pattern, components):
         continue
     layer = cell_layer
     for index, group in enumerate(groups):
-        if fnmatch.fnmatchcase(name, group):
+        matched = name in group if isinstance(group, list) else fnmatch.fnmatchcase(name, group)
+        if matched:
             layer = group_layers[index]
             break
     top.shapes(layer).insert(box)

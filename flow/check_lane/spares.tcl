@@ -1,6 +1,6 @@
-# Spare cells for the case-insensitive compare, which enters the template
-# comparator later as a metal-only change. Four groups sit around the middle
-# of the comparator's placed cells. Every input but a clock is tied low
+# Spare cells for late changes made in metal alone, such as the exact-case
+# control of the header-name fold. Four groups sit around the middle of the
+# comparator's placed cells. Every input but a clock is tied low
 # through one tie cell a group, and the gates are dont_touch. The spare
 # flip-flops are clocked and stay free, because the tree builder stops on a
 # dont_touch register. They are left out of the scan chains.
