@@ -29,6 +29,21 @@ check_lane_eco,setup_slack_ns,0.040405
 check_lane_eco,synth_cells,39487
 check_lane_eco,timed_endpoints,53332
 check_lane_eco,wire_length_um,385955
+check_lane_metal_eco,bench_context_loop_cycles,4
+check_lane_metal_eco,bench_ingress_gbps,217.69
+check_lane_metal_eco,bench_template_latency_cycles,9
+check_lane_metal_eco,cell_area_um2,8719.2
+check_lane_metal_eco,core_area_um2,19772.8
+check_lane_metal_eco,die_area_um2,20384.9
+check_lane_metal_eco,excepted_endpoints,0
+check_lane_metal_eco,exceptions,2
+check_lane_metal_eco,hold_slack_ns,0.007878
+check_lane_metal_eco,period_ns,1.176
+check_lane_metal_eco,power_mw,13.6355
+check_lane_metal_eco,setup_slack_ns,0.031663
+check_lane_metal_eco,synth_cells,40006
+check_lane_metal_eco,timed_endpoints,53336
+check_lane_metal_eco,wire_length_um,387305
 response_checker,bench_context_loop_cycles,4
 response_checker,bench_ingress_gbps,217.69
 response_checker,bench_template_latency_cycles,9
