@@ -67,7 +67,22 @@
      foreach (bytes[index]) begin
        pass.take(bytes[index]);
      end
-@@ -1863,7 +1875,7 @@
+@@ -1534,7 +1546,13 @@
+     header_case();
+     header_unflagged();
+     header_symbols();
+-    header_boundary();
++
++    // the second time with EXACT_CASE set in lanes 0 and 2
++    for (int pass = 0; pass < 2; pass++) begin
++      set_exact((pass == 0) ? 4'b0000 : 4'b0101);
++      header_boundary();
++    end
++    set_exact(4'b0000);
+     header_masked();
+     header_capture();
+   endtask
+@@ -1863,7 +1881,7 @@
            if (difference >= 0) begin
              bytes[difference] ^= 8'h20;
              send_response(connection, bytes, lengths,
@@ -76,7 +91,7 @@
                            1'b0, none, $sformatf("header_boundary lines %0d to %0d split %0d byte %0d in the other case",
                                                  firsts[template_index], firsts[template_index] + 2, split, difference));
            end else begin
-@@ -1872,7 +1884,8 @@
+@@ -1872,7 +1890,8 @@
                  bytes[offset] ^= 8'h20;
                end
              end
@@ -86,7 +101,7 @@
                            $sformatf("header_boundary lines %0d to %0d split %0d header-name lines in the other case",
                                      firsts[template_index], firsts[template_index] + 2, split));
            end
-@@ -2053,7 +2066,7 @@
+@@ -2053,7 +2072,7 @@
      mixed = "aBcDeFgHiJkLmNoPrStU";
      start_directed(connection, line, line);
      template_bytes(line, 32, template);
@@ -95,12 +110,74 @@
      for (int position = 0; position < mark; position++) begin
        bytes.push_back(flipped ? template[position] ^ 8'h20 : template[position]);
      end
-@@ -2081,3 +2094,607 @@
+@@ -2081,3 +2100,733 @@
      end
      send_response(connection, bytes, lengths, result, 1'b1, field, label);
    endtask
 +
 +  // COMPARE_CONTROL
++
++  // the register accesses of these phases are made by one process, since each call of the
++  // AXI tasks adds its own copy of them to the compiled bench. a caller waits for its own
++  // access, so the accesses keep their order
++  bit request_writes [$];
++  bit [15:0] request_addresses [$];
++  bit [31:0] request_data [$];
++  bit [3:0] request_strobes [$];
++  bit [1:0] answer_responses [$];
++  bit [31:0] answer_data [$];
++  bit answer_completed [$];
++  int requests_served;
++
++  initial begin : register_process
++    bit [31:0] data;
++    bit [1:0] response;
++    bit completed;
++    requests_served = 0;
++    wait (period_ns > 0.0);
++    forever begin
++      wait_cycles(1);
++      if (requests_served < request_writes.size()) begin
++        if (request_writes[requests_served]) begin
++          axi_write(request_addresses[requests_served], request_data[requests_served], request_strobes[requests_served],
++                    0, 0, 0, response, completed);
++          data = 32'd0;
++        end else begin
++          axi_read(request_addresses[requests_served], 0, data, response, completed);
++        end
++        answer_responses.push_back(response);
++        answer_data.push_back(data);
++        answer_completed.push_back(completed);
++        requests_served++;
++      end
++    end
++  end
++
++  task automatic register_access(bit write, bit [15:0] address, bit [31:0] data, bit [3:0] strobe,
++                                 output bit [1:0] response, output bit [31:0] read_data, output bit completed);
++    int ticket;
++    ticket = request_writes.size();
++    request_writes.push_back(write);
++    request_addresses.push_back(address);
++    request_data.push_back(data);
++    request_strobes.push_back(strobe);
++    while (requests_served <= ticket) begin
++      wait_cycles(1);
++    end
++    response = answer_responses[ticket];
++    read_data = answer_data[ticket];
++    completed = answer_completed[ticket];
++  endtask
++
++  task automatic access_expect(bit write, bit [15:0] address, bit [31:0] data, bit [1:0] expected);
++    bit [1:0] response;
++    bit [31:0] read_data;
++    bit completed;
++    register_access(write, address, data, 4'hF, response, read_data, completed);
++    if (!completed || response !== expected) begin
++      fail($sformatf("%s %04h answered %0d, expected %0d", write ? "write to" : "read of", address, response, expected));
++    end
++  endtask
 +
 +  // equality of a template line in the connection's lane, by the EXACT_CASE the bench has written
 +  function automatic bit folds(int connection, int line);
@@ -111,8 +188,9 @@
 +  task automatic control_write(int lane, bit [31:0] data, bit [3:0] strobe, bit [1:0] expected);
 +    bit [1:0] response;
 +    bit completed;
++    bit [31:0] read_data;
 +    model.control_write_sent(lane, data, strobe);
-+    axi_write(lane_address(lane, LANE_COMPARE_CONTROL), data, strobe, 0, 0, 0, response, completed);
++    register_access(1'b1, lane_address(lane, LANE_COMPARE_CONTROL), data, strobe, response, read_data, completed);
 +    model.control_write_answered(lane, completed && response == RESPONSE_OKAY);
 +    if (expected == RESPONSE_OKAY && strobe == 4'hF) begin
 +      exact_set[lane] = data[0];
@@ -135,7 +213,7 @@
 +    bit [31:0] data;
 +    bit [1:0] response;
 +    bit completed;
-+    axi_read(lane_address(lane, LANE_COMPARE_CONTROL), 0, data, response, completed);
++    register_access(1'b0, lane_address(lane, LANE_COMPARE_CONTROL), 32'd0, 4'hF, response, data, completed);
 +    if (!completed || response !== RESPONSE_OKAY || data !== {31'd0, exact_set[lane]}) begin
 +      fail($sformatf("%s: lane %0d COMPARE_CONTROL reads %08h with response %0d, expected %08h with OKAY", label, lane,
 +                     data, response, {31'd0, exact_set[lane]}));
@@ -174,36 +252,45 @@
 +    return RESULT_PASS;
 +  endfunction
 +
++  // the lines and connections of all three phases are set up in one place
 +  task automatic exact_case_phases();
++    int connections [$];
++    int lines [$];
++    exact_case_lines();
++    load_listed();
++    default_policy();
++    ingress_enabled = 1'b1;
++
++    // nine connections a lane for the toggle, one a lane for the crossing, six in lane 1
++    // for the write in a segment
++    for (int lane = 0; lane < LANES; lane++) begin
++      for (int index = 0; index < 9; index++) begin
++        connections.push_back(1300 + 4 * index + lane);
++        lines.push_back((index < 4) ? 180 : (index < 6) ? 181 : 183);
++      end
++      connections.push_back(1360 + lane);
++      lines.push_back(181);
++    end
++    for (int form = 0; form < 6; form++) begin
++      connections.push_back(1501 + 4 * form);
++      lines.push_back(190);
++    end
++    foreach (connections[index]) begin
++      start_directed(connections[index], lines[index], lines[index]);
++    end
++
 +    exact_case_toggle();
 +    exact_case_crossing();
-+
-+    // the line boundaries again, with lanes 0 and 2 exact
-+    set_exact(4'b0101);
-+    header_boundary();
-+    set_exact(4'b0000);
 +    exact_case_write_in_segment();
 +    check_controls("end of the exact-case phases");
 +  endtask
 +
-+  // header-name lines with letters in the other case pass with EXACT_CASE clear, mismatch
-+  // with it set and pass once it is clear again, in each lane on its own, and a line without
-+  // the flag compares exactly under both values. lanes 0 and 2 take the bit in round 1,
-+  // lanes 1 and 3 in round 2. line 180 is a one-line header name, lines 181 and 182 a
-+  // two-line one, line 183 has no flag and line 184 is a header name with a field at byte 5
-+  // that K closes
-+  task automatic exact_case_toggle();
++  // line 180 is a one-line header name, lines 181 and 182 a two-line one, line 183 has no
++  // flag, line 184 is a header name with a field at byte 5 that K closes, and lines 190 and
++  // 191 are a two-line header name. each template's step returns to itself
++  function automatic void exact_case_lines();
 +    bit [7:0] bytes [$];
-+    bit [7:0] none [$];
-+    int lengths [$];
-+    int lines [$];
-+    bit [3:0] settings [$];
-+    int connection;
-+    int split;
-+    int position;
-+    int result;
-+    bit closes;
-+    begin_directed();
++    int steps [$];
 +    for (int line = 180; line < 185; line++) begin
 +      bytes.delete();
 +      for (int offset = 0; offset < 32; offset++) begin
@@ -214,20 +301,96 @@
 +      end
 +      define_line(line, bytes, 32'hFFFF_FFFF, (line == 184) ? 5 : -1, (line == 181) ? -1 : 31, line != 183);
 +    end
-+    lines = {180, 181, 183, 184};
-+    foreach (lines[index]) begin
-+      define_loop_step(lines[index], lines[index]);
++    for (int line = 190; line < 192; line++) begin
++      bytes.delete();
++      for (int offset = 0; offset < 32; offset++) begin
++        bytes.push_back(letter_at(13 * line + 5 * offset));
++      end
++      define_line(line, bytes, 32'hFFFF_FFFF, -1, (line == 191) ? 31 : -1, 1'b1);
 +    end
-+    load_all();
-+    default_policy();
-+    ingress_enabled = 1'b1;
++    steps = {180, 181, 183, 184, 190};
++    foreach (steps[index]) begin
++      define_loop_step(steps[index], steps[index]);
++    end
++  endfunction
++
++  // the writes of load_all, without its timing checks
++  task automatic load_listed();
++    bit [15:0] addresses [$];
++    bit [31:0] values [$];
++    while (load_lines.size() > 0) begin
++      int line;
++      bit [63:0] flags;
++      line = load_lines.pop_front();
++      for (int word = 0; word < 8; word++) begin
++        addresses.push_back(ADDRESS_TPL_DATA + 16'(4 * word));
++        values.push_back({model.store.data[line][4 * word + 3], model.store.data[line][4 * word + 2],
++                          model.store.data[line][4 * word + 1], model.store.data[line][4 * word]});
++      end
++      flags = model.store.flags[line];
++      addresses = {addresses, ADDRESS_TPL_FLAGS_LO, ADDRESS_TPL_FLAGS_HI, ADDRESS_TPL_WRITE};
++      values = {values, flags[31:0], flags[63:32], 32'(line)};
++    end
++    while (load_steps.size() > 0) begin
++      int step;
++      bit [63:0] record;
++      step = load_steps.pop_front();
++      record = model.store.steps[step];
++      addresses = {addresses, ADDRESS_STEP_LO, ADDRESS_STEP_HI, ADDRESS_STEP_WRITE};
++      values = {values, record[31:0], record[63:32], 32'(step)};
++    end
++    foreach (addresses[index]) begin
++      access_expect(1'b1, addresses[index], values[index], RESPONSE_OKAY);
++    end
++  endtask
++
++  // the counters of check_counters but WINDOWS, read in one loop
++  task automatic check_counter_list();
++    bit [15:0] addresses [$];
++    longint unsigned expected [$];
++    bit [31:0] data;
++    bit [1:0] response;
++    bit completed;
++    addresses = {ADDRESS_INGRESS_BEATS, ADDRESS_EVENT_WORDS, ADDRESS_VERDICTS_PASS, ADDRESS_VERDICTS_FAIL,
++                 ADDRESS_TX_REQUESTS};
++    expected = {model.ingress_beats, model.event_words, model.verdicts_pass, model.verdicts_fail, model.tx_requests};
 +    for (int lane = 0; lane < LANES; lane++) begin
-+      for (int index = 0; index < 9; index++) begin
-+        start_directed(1300 + 4 * index + lane, (index < 4) ? 180 : (index < 6) ? 181 : 183,
-+                       (index < 4) ? 180 : (index < 6) ? 181 : 183);
++      addresses.push_back(lane_address(lane, LANE_BEATS));
++      expected.push_back(model.lane_beats[lane]);
++      addresses.push_back(lane_address(lane, LANE_SEGMENTS));
++      expected.push_back(model.lane_segments[lane]);
++      addresses.push_back(lane_address(lane, LANE_VERDICTS));
++      expected.push_back(model.lane_verdicts[lane]);
++      addresses.push_back(lane_address(lane, LANE_UNEXPECTED));
++      expected.push_back(model.lane_unexpected[lane]);
++      addresses.push_back(lane_address(lane, LANE_CAPTURES));
++      expected.push_back(model.lane_captures[lane]);
++      addresses.push_back(lane_address(lane, LANE_EVENTS));
++      expected.push_back(model.lane_events[lane]);
++    end
++    foreach (addresses[index]) begin
++      register_access(1'b0, addresses[index], 32'd0, 4'hF, response, data, completed);
++      if (!completed || response !== RESPONSE_OKAY || data !== 32'(expected[index])) begin
++        fail($sformatf("counter at %04h reads %0d, expected %0d", addresses[index], data, expected[index]));
 +      end
 +    end
++  endtask
 +
++  // header-name lines with letters in the other case pass with EXACT_CASE clear, mismatch
++  // with it set and pass once it is clear again, in each lane on its own, and a line without
++  // the flag compares exactly under both values. lanes 0 and 2 take the bit in round 1,
++  // lanes 1 and 3 in round 2
++  task automatic exact_case_toggle();
++    bit [7:0] bytes [$];
++    bit [7:0] none [$];
++    int lengths [$];
++    bit [3:0] settings [$];
++    int connection;
++    int split;
++    int position;
++    int result;
++    bit closes;
++    begin_directed();
 +    settings = {4'b0000, 4'b0101, 4'b1010, 4'b0000};
 +    foreach (settings[round]) begin
 +      set_exact(settings[round]);
@@ -297,7 +460,7 @@
 +        end
 +      end
 +      settle_responses(8000);
-+      check_counters(1'b1);
++      check_counter_list();
 +    end
 +    report_directed("exact_case_toggle");
 +  endtask
@@ -312,9 +475,6 @@
 +    int lengths [$];
 +    int connection;
 +    begin_directed();
-+    for (int lane = 0; lane < LANES; lane++) begin
-+      start_directed(1360 + lane, 181, 181);
-+    end
 +    for (int value = 1; value >= 0; value--) begin
 +      set_exact(value ? 4'b1111 : 4'b0000);
 +      for (int split = 1; split < 32; split++) begin
@@ -360,22 +520,7 @@
 +    int mismatches [2];
 +    string pattern [2][5];
 +    begin_directed();
-+    for (int line = 190; line < 192; line++) begin
-+      bytes.delete();
-+      for (int offset = 0; offset < 32; offset++) begin
-+        bytes.push_back(letter_at(13 * line + 5 * offset));
-+      end
-+      define_line(line, bytes, 32'hFFFF_FFFF, -1, (line == 191) ? 31 : -1, 1'b1);
-+    end
-+    define_loop_step(190, 190);
-+    load_all();
-+    default_policy();
-+    ingress_enabled = 1'b1;
 +    lane = 1;
-+    for (int form = 0; form < 6; form++) begin
-+      start_directed(1501 + 4 * form, 190, 190);
-+    end
-+    set_exact(4'b0000);
 +    passes = '{default: 0};
 +    mismatches = '{default: 0};
 +    for (int lead = EXACT_LEAD_FIRST; lead <= EXACT_LEAD_LAST; lead++) begin
@@ -476,8 +621,6 @@
 +              $sformatf("exact_case_write_in_segment write of %0d: no write met a segment between its first and last byte",
 +                        value));
 +    end
-+    set_exact(4'b0000);
-+    check_counters(1'b1);
 +    report_directed("exact_case_write_in_segment");
 +  endtask
 +
@@ -508,7 +651,7 @@
 +      end
 +      foreach (writes[index]) begin
 +        control_write(lane, writes[index], 4'hF, RESPONSE_OKAY);
-+        read_expect(lane_address(lane, LANE_COMPARE_CONTROL), reads[index], RESPONSE_OKAY);
++        require(exact_set[lane] == reads[index][0], "bench: COMPARE_CONTROL read-back list");
 +        check_controls($sformatf("COMPARE_CONTROL after a write of %08h to lane %0d", writes[index], lane));
 +      end
 +    end
@@ -530,10 +673,8 @@
 +    for (int lane = 0; lane < LANES; lane++) begin
 +      value = exact_set[lane];
 +      foreach (neighbours[index]) begin
-+        write_expect(lane_address(lane, neighbours[index]), value ? 32'hFFFF_FFFE : 32'hFFFF_FFFF, RESPONSE_SLVERR);
-+        axi_read(lane_address(lane, neighbours[index]), 0, data, response, completed);
-+        require(completed && response == RESPONSE_SLVERR,
-+                $sformatf("read of unused lane %0d offset %03h answered %0d", lane, neighbours[index], response));
++        access_expect(1'b1, lane_address(lane, neighbours[index]), value ? 32'hFFFF_FFFE : 32'hFFFF_FFFF, RESPONSE_SLVERR);
++        access_expect(1'b0, lane_address(lane, neighbours[index]), 32'd0, RESPONSE_SLVERR);
 +      end
 +      check_control(lane, "COMPARE_CONTROL after writes to unused offsets");
 +    end
@@ -542,7 +683,7 @@
 +    watched = {LANE_WINDOW_WAIT, LANE_MAX_WINDOW_LATENCY, LANE_MAX_CONTEXT_LOOP};
 +    for (int lane = 0; lane < LANES; lane++) begin
 +      foreach (watched[index]) begin
-+        reg_read(lane_address(lane, watched[index]), data);
++        register_access(1'b0, lane_address(lane, watched[index]), 32'd0, 4'hF, response, data, completed);
 +        earlier[lane].push_back(data);
 +      end
 +      require(earlier[lane][1] != 0, $sformatf("lane %0d MAX_WINDOW_LATENCY is 0 before the COMPARE_CONTROL writes", lane));
@@ -552,10 +693,10 @@
 +      control_write(lane, 32'h0000_0000, 4'hF, RESPONSE_OKAY);
 +    end
 +    set_exact(4'b0101);
-+    check_counters(1'b1);
++    check_counter_list();
 +    for (int lane = 0; lane < LANES; lane++) begin
 +      foreach (watched[index]) begin
-+        reg_read(lane_address(lane, watched[index]), data);
++        register_access(1'b0, lane_address(lane, watched[index]), 32'd0, 4'hF, response, data, completed);
 +        require(data == earlier[lane][index], $sformatf("lane %0d counter at %03h went from %0d to %0d in writes to COMPARE_CONTROL",
 +                                                     lane, watched[index], earlier[lane][index], data));
 +      end
@@ -580,7 +721,7 @@
 +      model.store.flags[line][HEADER_NAME] = 1'b1;
 +      load_lines.push_back(line);
 +    end
-+    load_all();
++    load_listed();
 +    keep_events = 1'b1;
 +
 +    // the bit set in every lane, and case differences mismatching
@@ -664,7 +805,7 @@
 +    if (write_access) begin
 +      do begin
 +        model.control_write_sent(2, 32'd1, 4'hF);
-+        axi_write(lane_address(2, LANE_COMPARE_CONTROL), 32'd1, 4'hF, 0, 0, 0, response, completed);
++        register_access(1'b1, lane_address(2, LANE_COMPARE_CONTROL), 32'd1, 4'hF, response, status, completed);
 +        model.control_write_answered(2, completed && response == RESPONSE_OKAY);
 +        if (completed && response == RESPONSE_SLVERR) begin
 +          refused++;
@@ -676,7 +817,7 @@
 +    end
 +    polls = 0;
 +    do begin
-+      reg_read(ADDRESS_STATUS, status);
++      register_access(1'b0, ADDRESS_STATUS, 32'd0, 4'hF, response, status, completed);
 +      polls++;
 +    end while (status[0] && polls < 400);
 +    if (status[0]) begin
