@@ -450,10 +450,18 @@ other net's wires held, so no neighbour moves.
 Tests
 -----
 
-The bench patch adds directed runs to the bench of this design and keeps every
-run of the header-name ECO's list, which this design passes with the bit
-clear. Each directed run checks the verdict words, the capture words and the
-lane counters against the patched model.
+The bench patch adds directed phases to the ``captures``, ``axi`` and
+``core_reset`` runs of this design's bench, which keeps every run of the
+header-name ECO's list and passes them with the bit clear. Each phase checks
+the verdict words, the capture words and the lane counters against the
+patched model. For a write during a compare the model runs the segment once
+for each byte at which the new value could take over, and the bench accepts
+the outcomes that the interface allows. On the header-name ECO's RTL the three
+runs fail (908, 188 and 57 errors) and the other nine pass. Eleven faults
+made by hand in the new logic (write enable stuck or taken on reads, decode
+of 6 or 15, no reset, inverted data, an error response at 0x01C, stale read
+data, and each line flag ignoring the bit) were each caught, since the
+sign-off command's random draw of mutants fell outside the change.
 
 .. list-table:: Directed runs
    :header-rows: 1

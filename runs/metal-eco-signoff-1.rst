@@ -104,8 +104,24 @@ which may not recover 36 ps; or the bit taken one cycle later with a
 multicycle path, since the top holds ``cfg_req_wdata`` from one request to
 the next, which changes the RTL patch and needs a testbench assertion.
 
-Every other check of the top's run that had ended when this record was
-written passed. The project's scan shift check with the changed lane passed
+The run ended:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 2 items passed, 0 s
+         fail script_engine: no run of its own has judged this GDS; see 'signoff help levels'
+         fail check_lane: build/signoff/check_lane_metal_eco/report.json says FAIL
+   SIGNOFF FAIL response_checker_metal_eco (not signed off): 28 passed; failed: slack, levels; not applicable: antenna, rebuilt, faults, record
+
+``levels`` failed on this tree's history, not on the layout: the engine's
+GDS in this tree was streamed again by ``handoff-2`` after its sign-off run,
+and the lane's run in the default folder is the first one, which failed only
+``record``; its passing run went to a folder of its own. A clean ``make
+signoff`` runs both partitions in the same tree first. The top's figures were
+written to ``runs/signoff.csv`` by ``--record`` and not committed, since the
+top does not pass. Every other check passed, among them ``drc`` (420 of 2,100
+windows, 0 markers outside the stock rules), ``frozen`` (ports and netlist
+unchanged), ``lvs``, ``ir`` and ``rtl``; hold at FF is +10.2 ps. The project's scan shift check with the changed lane passed
 (lane 2 chains, top 12), and so did the four-state check (lane 7 items,
 among them the read of every lane offset after reset, top 9). Flat timing
 and the target checks with the changed lane were not run.

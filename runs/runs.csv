@@ -74,4 +74,4 @@ handoff-2,all,hand-off views,,,,,,,
 metal-eco-trial-port-decode,check_lane,metal eco route,-72.1,,15.7,,0,,
 metal-eco-1,check_lane,metal eco route,18.9,0.0,8.1,,0,,
 metal-eco-signoff-1,check_lane,sign-off metal ECO,31.7,0.0,7.9,,0,8719.2,58.7
-metal-eco-signoff-1-top,response_checker,sign-off metal ECO,-36.1,-36.1,,,,,
+metal-eco-signoff-1-top,response_checker,sign-off metal ECO,-36.1,-36.1,10.2,,0,,
