@@ -165,6 +165,8 @@ metal-eco-xcheck:
 METAL_FLAT_REPORTS = $(abspath build/flat_metal_eco/reports)
 metal-eco-flat-timing:
 	$(MAKE) flat-timing FLAT_REPORTS=$(METAL_FLAT_REPORTS) \
+	  FLAT_TOP_SDC_func="$(abspath constraints/response_checker_func.sdc constraints/response_checker_metal_eco.sdc)" \
+	  FLAT_SDC_func="$(abspath constraints/response_checker_func_flat.sdc constraints/response_checker_metal_eco_flat.sdc)" \
 	  FLAT_LANE_NETLIST=$(abspath build/signoff/check_lane_metal_eco/layout/final.v) \
 	  FLAT_LANE_SPEF_SS=$(abspath build/signoff/check_lane_metal_eco/parasitics/SS.spef) \
 	  FLAT_LANE_SPEF_FF=$(abspath build/signoff/check_lane_metal_eco/parasitics/FF.spef) \
@@ -232,6 +234,7 @@ handoff:
 	$(call handoff_level,metal_eco,check_lane,$(METAL_LANE_RESULTS_DIR),build/metal_eco/check_lane/abstract)
 	$(call handoff_level,metal_eco,script_engine,$(call routed,script_engine),build/script_engine/abstract)
 	$(call handoff_level,metal_eco,response_checker,$(METAL_TOP_RESULTS_DIR),build/metal_eco/response_checker/abstract)
+	cp constraints/response_checker_metal_eco.sdc $(HANDOFF)/metal_eco/response_checker/
 	$(MAKE) port-budgets BUDGETS_DIR=$(HANDOFF_ROOT)/frozen/budgets
 	$(MAKE) port-budgets BUDGETS_DIR=$(HANDOFF_ROOT)/eco/budgets \
 	  BUDGETS_NETLIST_check_lane=$(abspath $(ECO_LANE_RESULTS_DIR))/6_final.v

@@ -21,7 +21,8 @@ from the review of the metal-only ECO's plan (*Metal-only ECO*), by a
 reviewer who had the requirements, the interface and that plan. The reviewer
 applied the plan's connections to the routed lane and timed it with wiring
 estimated from placement, which read 17 ps to 28 ps below the sign-off
-figures on the flag paths.
+figures on the flag paths. MR-10 came from the top's sign-off run of the
+changed lane.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +355,7 @@ figures on the flag paths.
      - major
      - ``EXACT_CASE`` and its inverter sit in group 2 beside the flag gates,
        and group 1 takes its value through a buffer. The path keeps
-       +67.0 ps (``metal-eco-1``).
+       +67.1 ps (``metal-eco-2``).
      - layout stage and sign-off timing of ``check_lane_metal_eco``
    * - MR-2
      - An OR2 after each flag buffer drives the buffer's loads and costs 53 ps
@@ -362,7 +363,7 @@ figures on the flag paths.
      - major
      - The gates stand between the flag registers and their buffers, in group
        2 beside the registers, and drive one input each. The next flag's
-       path keeps +18.9 ps (``metal-eco-1``).
+       path keeps +16.1 ps (``metal-eco-2``).
      - layout stage and sign-off timing of ``check_lane_metal_eco``
    * - MR-3
      - The offset-7 decode taps the OR3 and AND4 of ``known``, which lie on
@@ -370,7 +371,7 @@ figures on the flag paths.
        detour that path went from +346.8 ps to -28.9 ps (estimated).
      - major
      - The AO21's output is buffered for the wire back, and the path keeps
-       +26.9 ps after routing (``metal-eco-1``). A decode registered at the
+       +35.2 ps after routing (``metal-eco-2``). A decode registered at the
        port, which loads no net of the read path, missed the port budget by
        72.1 ps (``metal-eco-trial-port-decode``), so the taps stay.
      - layout stage and sign-off timing of ``check_lane_metal_eco``
@@ -387,7 +388,8 @@ figures on the flag paths.
        write-data register is outside the chains too, so setting the bit to
        1 takes three.
      - minor
-     - *Metal-only ECO*, section *Scan*, states the depths. No pattern
+     - *Metal-only ECO*, section *Scan*, states the depths. Since MR-10 the
+       write-data register is gone, and either value takes two. No pattern
        generation was run.
      - none, listed as open
    * - MR-6
@@ -409,8 +411,8 @@ figures on the flag paths.
      - The goal of 50 rerouted nets rested on the neighbour rate of short
        nets.
      - minor
-     - The layout stage holds every other net's wires, so the goal is the 40
-       nets whose pins change.
+     - The layout stage holds every other net's wires, so the goal is the
+       nets whose pins change: 40, and 39 since MR-10.
      - sign-off ``frozen`` figures of ``check_lane_metal_eco``
    * - MR-9
      - The plan called the spare flip-flops LVT and said a reset of three
@@ -419,3 +421,18 @@ figures on the flag paths.
      - minor
      - The text is corrected, and the entry names bits 31:1.
      - sign-off ``design`` and netlist items of ``check_lane_metal_eco``
+   * - MR-10
+     - Found at the top's sign-off (``metal-eco-signoff-1``), not in the
+       review: the write-data register 92 um from the pin asks 150.5 ps of
+       setup at ``cfg_req_wdata[0]``, and the top's frozen route to lane 1,
+       never timed before, missed it by 36.1 ps. No spare group lies nearer
+       the pin, and without the buffer the flip-flop's setup grows with the
+       pin's 222 ps slew.
+     - major
+     - The register is gone: bit 0 goes from the pin through an inverter to
+       the mux of ``EXACT_CASE`` in the cycle after the request. The top
+       holds ``cfg_req_wdata`` from a request to its response, and its
+       constraints give the pins a two-cycle setup path.
+     - the testbench's assertion that each lane's write data holds in the
+       cycle after its request, and sign-off timing of
+       ``response_checker_metal_eco``

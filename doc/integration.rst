@@ -249,6 +249,14 @@ outline, pins, pin order and macro placement are kept, so the chip's
 floorplan and budgets do not change. The merged GDS, the lane's database,
 netlist, SPEF and timing views, and the top's timing views are new.
 
+The second late change (*Metal-only ECO*) is gathered the same way in
+``metal_eco/``, with its own ``budgets`` and ``flat`` folders. Its lane
+changes only metal and via layers. Each lane takes bit 0 of
+``cfg_req_wdata`` in the cycle after its request, so the top's folder also
+holds ``response_checker_metal_eco.sdc``, the two-cycle setup path to the
+lanes' ``cfg_req_wdata[0]`` pins, which goes with the top's functional
+constraints.
+
 .. list-table:: What the views rest on
    :header-rows: 1
 

@@ -790,7 +790,9 @@ the top, which each partition delays by two more register stages before use.
      - in
      - 10, 32
      - word offset within the partition's block (byte offset bits 11:2)
-       and write data
+       and write data. In a lane with the metal-only ECO, ``cfg_req_wdata``
+       must hold its value in the cycle after ``cfg_req_valid``, since
+       ``COMPARE_CONTROL`` takes bit 0 in that cycle
    * - ``cfg_rsp_valid``, ``cfg_rsp_error``, ``cfg_rsp_rdata``
      - out
      - 1, 1, 32

@@ -67,13 +67,13 @@ about (64, 86), between groups 0 and 2.
 The change
 ----------
 
-The register needs a write-data port register, the register itself, a decode
-of offset 7 with its write enable, its reset, and one gate on the D input of
-each of the two response registers that the new offset changes. The fold
-needs one gate on each of its three line-flag inputs. The lane's write data
-has no load in the frozen design, so bit 0 of ``cfg_req_wdata`` gets a spare
-flip-flop as its port register, as the request's valid, write and address
-bits have theirs.
+The register needs the register itself, a decode of offset 7 with its write
+enable, its reset, and one gate on the D input of each of the two response
+registers that the new offset changes. The fold needs one gate on each of its
+three line-flag inputs. The lane's write data has no load in the frozen
+design. Bit 0 of ``cfg_req_wdata`` enters the register's next-state mux
+straight from the port, in the cycle after the request, and the top holds
+it for that cycle (section *Timing*).
 
 Offset 7 is decoded from nets that the frozen lane already has. The offset
 decode of the counters forms ``known`` from the address registers, and two of
@@ -93,10 +93,10 @@ so a write to offset 7 clears no counter.
      - Group
      - Inputs
      - Output
-   * - BUF, SDFHx1
+   * - INV
      - 1
      - ``cfg_req_wdata[0]``
-     - ``wdata_n``, the write-data register inverted
+     - ``wdata_n``, the write data inverted
    * - NAND2
      - 1
      - address bits 9:6 are 0 (frozen AND4), ``~request_addr[3]``
@@ -193,7 +193,7 @@ outputs keep their other loads.
      - Used in group 2
      - Available in each group
    * - SDFHx1
-     - 1
+     - 0
      - 1
      - 2
    * - NAND2
@@ -205,7 +205,7 @@ outputs keep their other loads.
      - 0
      - 4
    * - INV
-     - 3
+     - 4
      - 1
      - 4
    * - AND2
@@ -225,11 +225,11 @@ outputs keep their other loads.
      - 1
      - 2
    * - BUF
-     - 2
+     - 1
      - 1
      - 2
 
-The change takes 24 of the 120 spare cells, and groups 0 and 3 are
+The change takes 23 of the 120 spare cells, and groups 0 and 3 are
 untouched. Group 1 is the group nearest the register unit, and holds the
 decode, the write data, the register's next state and the response gates.
 The register ``EXACT_CASE`` and the three flag gates sit in group 2, which
@@ -300,13 +300,30 @@ of the read data takes the detour to group 1 and back. The path had over
 the wire back, and the register reaches group 1 through a buffer, so that no
 x1 cell drives both a fold input and a long wire.
 
-The write-data register's input runs 92 um from its pin through a buffer,
-which the layout stage added after a trial without it left 0.6 ps of hold at
-FF against the port budget. The lane's view gives that pin about 15 fF,
-against about 1 fF on every other input, and the top's drivers of it see the
-new view in the top's and the flat timing.
+Write data first had a port register of its own, a spare flip-flop of group
+1 behind a buffer, 92 um from the pin (``metal-eco-1``). The lane met its
+port budget with it, but the top missed setup by 36.1 ps on the frozen route
+of ``cfg_req_wdata[0]`` to lane 1 (``metal-eco-signoff-1``). That route was
+never timed in the frozen top, since the frozen lane gives the pin no load,
+and it arrives 168 ps after the lane's clock pin at SS, through eleven
+buffers. A flip-flop clocked about 250 ps after the lane's clock pin, with the
+pin's slew of 222 ps, needs more than the remaining time for the wire, a
+buffer and its own setup of 30 ps to 70 ps, and no spare group lies nearer
+the pin. The write data therefore goes straight from the pin through an
+inverter to the mux in front of ``EXACT_CASE``, which takes it in the cycle
+after the request. The configuration bus loads ``cfg_req_wdata`` only when it
+starts a request, which it cannot do while a request is active, and it sets
+``active`` on the same edge as ``cfg_req_valid``, so the bit is stable for two
+cycles. The top's functional constraints carry this as a two-cycle setup path
+to the four lanes' ``cfg_req_wdata[0]`` pins
+(``constraints/response_checker_metal_eco.sdc``), and the testbench asserts,
+for every request to a lane, that the lane's write data holds in the next
+cycle. The lane's own constraints keep one cycle from the port, which the
+path meets. The pin carries the 92 um wire to group 1, about 14 fF against
+about 1 fF on every other input, and the top's drivers of it see the new view
+in the top's and the flat timing.
 
-.. list-table:: New paths after the layout stage (flow's extraction, ``metal-eco-1``)
+.. list-table:: New paths after the layout stage (flow's extraction, ``metal-eco-2``)
    :header-rows: 1
 
    * - Path
@@ -314,24 +331,27 @@ new view in the top's and the flat timing.
      - Setup at SS, after
    * - next flag, ``b_tail_flags[50]`` to the clock-gate enable
      - +41.6 ps
-     - +18.9 ps
+     - +16.1 ps
    * - tail and head flags
      - +68.1 ps and +87.3 ps
-     - +56.1 ps and +59.3 ps
+     - +56.0 ps and +59.5 ps
    * - ``EXACT_CASE`` through the fold
      - 
-     - +67.0 ps
+     - +67.1 ps
+   * - ``cfg_req_wdata[0]`` to ``EXACT_CASE``, port budget
+     - 
+     - +39.6 ps
    * - ``cfg_rsp_rdata[0]``
      - +357.0 ps
-     - +26.9 ps
+     - +35.2 ps
    * - other read-data bits, through the frozen AND4
      - +321.9 ps
-     - +40.8 ps
+     - +41.8 ps
    * - ``cfg_rsp_error``
      - +826.8 ps
-     - +562.3 ps
+     - +567.0 ps
 
-Hold on every changed path is at least +16.7 ps at FF, and the lane's worst
+Hold on every changed path is at least +64.4 ps at FF, and the lane's worst
 slew is 292 ps at ``spare_1_NAND2x1_2/A`` against the limit of 320 ps.
 
 A decode at the port was tried too (``metal-eco-trial-port-decode``). It
@@ -349,27 +369,26 @@ stage (``u_registers.reset``) is high, so one cycle of it clears the bit, and
 the core reset lasts at least 8. A write cannot reach the lane while the
 core is in reset or clearing contexts, because the top answers such accesses
 itself. The first access after the clear therefore reads 0, and the first
-write after it loads the bit. The write-data register has no reset, like the
-frozen address and write registers beside it. Its value is read only in the
-cycle of a write to offset 7, in which it holds that write's data.
+write after it loads the bit. The write data is read from the port only in
+the cycle after a request to offset 7, in which the top still drives that
+request's data.
 
 Scan
 ----
 
-The two spare flip-flops that the change uses stay outside the scan chains,
+The spare flip-flop that the change uses stays outside the scan chains,
 as the frozen lane left them, since joining a chain would change the chains'
 order and lengths that the scan shift check and the hand-off views record.
 In shift and capture modes they follow their functional next state from the
 lane's inputs and from shifted registers, so a pattern with one capture cycle
-sees both as unknown. ``EXACT_CASE`` can be set to 0 in two capture cycles,
-the first of which loads the scanned reset stage with 1. Setting it to 1
-takes three, since the write-data register must first load from the lane's
-input. The fold's flag logic and its compare
+sees it as unknown. ``EXACT_CASE`` can be set to either value in the first
+of two capture cycles, to 0 from the scanned reset stage, or by a write held
+in the scanned request registers with bit 0 at the lane's input. The fold's flag logic and its compare
 gates need a flag of 1, and so ``EXACT_CASE`` at 0, to test most of their
 faults. With single-capture patterns those faults are lost, about 200 of the
 lane's 49,353 placed cells (0.4%), and two capture cycles recover them. The
 faults of the new cells that only the register's next state and the
-read-back observe need two or three. No pattern generation was run.
+read-back observe need two. No pattern generation was run.
 
 Layout
 ------
@@ -391,14 +410,14 @@ routing is spliced into the lane's DEF. ``scripts/wire_changes.py`` then
 compares every net's wires, layer by layer, with the start and fails if a
 net without a changed pin moved or if a wire was added above M4.
 
-.. list-table:: Wires of the change against the header-name ECO's routed lane (``metal-eco-1``)
+.. list-table:: Wires of the change against the header-name ECO's routed lane (``metal-eco-2``)
    :header-rows: 1
 
    * - Layers
      - Nets
      - Change
    * - M1 to M4, V1 to V3
-     - 40
+     - 39
      - old wires of the changed nets removed and their new routes added
    * - V4, M5
      - 4
@@ -416,7 +435,7 @@ each of which loses a pin and whose old routes ran on M5 and M6. Keeping
 those wires would leave them on the pins that the change gives to new nets,
 so no layer that the lane uses can be held, and the sign-off configuration
 lists none under ``[frozen] layers``. Allowing the new routes up to M6 gave
-+16.2 ps on the next flag's path against +18.9 ps on M2 to M4.
++16.2 ps on the next flag's path against +18.9 ps on M2 to M4 in ``metal-eco-1``.
 
 The lane's views are written again, and the LEF equals the header-name
 ECO's but for the order of its supply pins. The top keeps its database, and
@@ -425,12 +444,12 @@ its GDS is merged again with the changed lane.
 ECO targets
 -----------
 
-The nets whose pins change are the 24 nets that the cells of the change
+The nets whose pins change are the 23 nets that the cells of the change
 drive, and 16 frozen nets: the 9 that gain a load (three inverted address
 bits, the two decode terms, ``~request``, ``~request_write``, ``~reset`` and
 the ``cfg_req_wdata[0]`` port), the two response registers' frozen inputs
 and the three line-flag register outputs, whose loads move, and the tie nets
-of groups 1 and 2. That is 40 nets. The layout stage routes them with every
+of groups 1 and 2. That is 39 nets. The layout stage routes them with every
 other net's wires held, so no neighbour moves.
 
 .. list-table:: ECO targets of the lane (sign-off goals in ``signoff/check_lane_metal_eco.toml``)
@@ -441,7 +460,7 @@ other net's wires held, so no neighbour moves.
    * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
      - 0
    * - ``nets_rerouted``
-     - at most 40
+     - at most 39
    * - base layers, placement, ports, pins, pin order, outline, clock tree
      - unchanged from the header-name ECO's routed lane
    * - setup and hold, flat timing included

@@ -393,9 +393,15 @@ holds, and only metal and via layers change. The steps are given in
 *Metal-only ECO*.
 
 The register sits in the lane's register unit. A write to offset 7 of the
-request registers loads it from bit 0 of the write data, which gets a port
-register of its own, like the request's valid, write and address bits. The
-register unit's own reset stage clears it. A read of offset 7 returns it in
+request registers loads it from bit 0 of the write data, taken straight from
+the ``cfg_req_wdata`` port in the cycle after the request. The configuration
+bus holds ``cfg_req_wdata`` from a request until that request's response, so
+the bit has two cycles from the bus register to the lane's register, and the
+top's constraints give it a two-cycle setup path. A port register of its
+own, like the request's valid, write and address bits, could only be a spare
+flip-flop 92 um from the pin, and the top's frozen route to lane 1 arrived
+too late for it (*Metal-only ECO*, section *Timing*). The register unit's own
+reset stage clears the register. A read of offset 7 returns it in
 bit 0, and the response to offset 7 is OKAY. The offset decode of the
 counters is unchanged, so a write to offset 7 clears no counter.
 
@@ -409,10 +415,9 @@ line-flag registers' own path, and no stage is added. A new value therefore acts
 the byte compares from the cycle after the register is written, which is the
 cycle in which the lane returns the write's response.
 
-The register and the write-data register are spare flip-flops outside the
-scan chains. In shift and capture modes they follow their functional next
-state, so a pattern finds them at a value that only a simulation of the load
-predicts. The cost to test is given in *Metal-only ECO*, section *Scan*.
+The register is a spare flip-flop outside the scan chains. In shift and
+capture modes it follows its functional next state, so a pattern finds it at
+a value that only a simulation of the load predicts. The cost to test is given in *Metal-only ECO*, section *Scan*.
 
 Counters
 ========

@@ -102,7 +102,7 @@ set status [catch {
 
   # constraints
   set ::clock_tree_built $::env(FLAT_CLOCK_TREE_BUILT)
-  set sdc_messages [captured sdc {read_sdc $::env(FLAT_SDC)}]
+  set sdc_messages [captured sdc {foreach file $::env(FLAT_SDC) { read_sdc $file }}]
   set unmatched [regexp -all -nocase -line {warning|error} $sdc_messages]
   if {$unmatched} {
     lappend failures "$unmatched messages while reading the constraints, see sdc.log"

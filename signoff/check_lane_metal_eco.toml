@@ -45,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 39
 
 # scan flip-flops and chains are added in the layout, so the netlists compare
 # in functional mode

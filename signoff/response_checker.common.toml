@@ -49,14 +49,6 @@ to = ["u_reset.u_axi_sync.stage1"]
 modes = ["func"]
 reason = "asynchronous AXI reset input, taken by a two-stage synchronizer on clk, whose output alone resets the AXI slave"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/response_checker_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/response_checker_shift.sdc"]
-
 # bump sites, written by flow/response_checker/bumps.tcl into bump_sources.toml
 # in the top's results folder and copied here; a new outline or pitch needs
 # them copied again

@@ -11,3 +11,11 @@ lib = { slow = "build/check_lane/abstract/check_lane_slow.lib", typical = "build
 synth = "build/response_checker/synth/response_checker.v"
 def = "build/response_checker/pnr/results/asap7/response_checker/base/6_final.def"
 gds = "build/response_checker/pnr/results/asap7/response_checker/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/response_checker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/response_checker_shift.sdc"]

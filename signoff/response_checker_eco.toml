@@ -21,3 +21,11 @@ gds = "build/eco/response_checker/pnr/results/asap7/response_checker/base/6_fina
 start = "build/response_checker/pnr/results/asap7/response_checker/base/6_final.v"
 keep = ["ports", "netlist"]
 reason = "the late change enters the lanes alone; the top's ports, netlist and layout stay as frozen"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/response_checker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/response_checker_shift.sdc"]

@@ -21,3 +21,13 @@ gds = "build/metal_eco/response_checker/pnr/results/asap7/response_checker/base/
 start = "build/response_checker/pnr/results/asap7/response_checker/base/6_final.v"
 keep = ["ports", "netlist"]
 reason = "the metal-only change enters the lanes alone; the top's ports, netlist and layout stay as frozen"
+
+# the lanes take write data a cycle after the request, which the
+# second file allows for
+[[mode]]
+name = "func"
+sdc = ["constraints/response_checker_func.sdc", "constraints/response_checker_metal_eco.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/response_checker_shift.sdc"]

@@ -101,28 +101,14 @@
  );
  
    logic reset;
-@@ -33,6 +36,7 @@
-   logic       request;
-   logic       request_write;
-   logic [9:0] request_addr;
-+  logic       request_wdata;
- 
-   always_ff @(posedge clk) begin
-     if (reset) begin
-@@ -45,6 +49,7 @@
-   always_ff @(posedge clk) begin
-     request_write <= cfg_req_write;
-     request_addr  <= cfg_req_addr;
-+    request_wdata <= cfg_req_wdata;
-   end
- 
-   // context loop measured in cycles that the compare pipeline is not held
-@@ -68,7 +73,20 @@
+@@ -68,7 +71,22 @@
      end
    end
  
 -  // counters, cleared by any write; offset 7 is not used
-+  // compare control at offset 7, which no counter uses
++  // compare control at offset 7, which no counter uses. Its data bit is taken
++  // from the port a cycle after the request, under a two-cycle path: the top
++  // holds cfg_req_wdata from a request until that request's response.
 +  logic control;
 +
 +  assign control = request_addr == 10'd7;
@@ -131,7 +117,7 @@
 +    if (reset) begin
 +      exact_case <= 1'b0;
 +    end else if (request & request_write & control) begin
-+      exact_case <= request_wdata;
++      exact_case <= cfg_req_wdata;
 +    end
 +  end
 +

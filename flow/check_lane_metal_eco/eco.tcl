@@ -174,12 +174,13 @@ dict for {role net} $found {
 #
 # EXACT_CASE sits in group 2 beside the fold's gates, and its output reaches
 # group 1 through a buffer, so that the register drives no long wire on the
-# fold's path. The write-data register takes its port through a buffer for
-# hold: without it the port's input delay of 0 left 6.1 ps at FF in a trial. A buffer
-# drives bit 0 of the read data back to the register unit, about 90 um.
+# fold's path. Write data enters the mux straight from the port, a cycle
+# after the request: a register for it in group 1 missed setup at the top by
+# 36.1 ps on the frozen route to lane 1, and no spare group lies nearer the
+# port. A buffer drives bit 0 of the read data back to the register unit,
+# about 90 um.
 set plan {
-  spare_1_BUFx2_1   {A wdata_port Y wdata_delayed}
-  spare_1_SDFHx1_0  {D wdata_delayed QN wdata_n}
+  spare_1_INVx1_3   {A wdata_port Y wdata_n}
   spare_1_NAND2x1_0 {A upper_zero_hi B addr_n3 Y upper_high_n}
   spare_1_NAND2x1_1 {A addr_n5 B addr_n4 Y upper_low_n}
   spare_1_OR2x2_0   {A upper_high_n B upper_low_n Y upper_nonzero}
