@@ -21,7 +21,8 @@ FLAT_TIMEOUT ?= 1800
 FLAT_PARASITIC_FAULTS = not joined to their drivers
 
 # The flat variants of the top's constraints may differ from them only in the
-# memory derates and the reference of the port delays.
+# memory derates, the reference of the port delays, and the lanes' write-data
+# path, which ends at the lane pins in the top and runs through them here.
 FLAT_SDC_func ?= $(FLAT_ROOT)/constraints/response_checker_func_flat.sdc
 FLAT_SDC_shift ?= $(FLAT_ROOT)/constraints/response_checker_shift_flat.sdc
 FLAT_TOP_SDC_func ?= $(FLAT_ROOT)/constraints/response_checker_func.sdc
@@ -31,7 +32,8 @@ flat_top_sdc_common = sed -e '/^source \/opt\/signoff\/sdc.tcl$$/d' \
 flat_sdc_common = sed -e "/^\# the partitions' memories/,/^$$/d" \
   -e "/^\# port budgets against the top's own registers$$/d" \
   -e '/^source .*top_register_reference.tcl\]$$/d' \
-  -e 's/\[top_register_reference \([a-z_]*\)\]/[reference \1]/' $(1)
+  -e 's/\[top_register_reference \([a-z_]*\)\]/[reference \1]/' \
+  -e 's/-through \$$lane_wdata$$/-to $$lane_wdata/' $(1)
 
 # libraries: every Vt that the levels use, and the memories of both partitions
 FLAT_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -85,7 +87,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(3) \
   FLAT_TOP=$(FLAT_TOP) \
   FLAT_BLOCK_SPEFS="$(strip $(call flat_block_spefs,$(2)))" \
   FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
-  FLAT_SDC=$(FLAT_SDC_$(1)) \
+  FLAT_SDC="$(FLAT_SDC_$(1))" \
   FLAT_CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) \
   FLAT_PARASITIC_FAULTS="$(FLAT_PARASITIC_FAULTS)" \
   /usr/bin/time -f "elapsed_s %e\npeak_memory_kb %M" -o $(3)/resources.txt \
