@@ -14,6 +14,7 @@ include $(sort $(wildcard tools/*.mk))
 test:
 	$(MAKE) tools-check
 	$(MAKE) -j4 bench
+	$(MAKE) wdata-hold-proof
 	$(MAKE) xcheck
 	$(MAKE) synth
 	$(MAKE) place-check_lane
@@ -138,7 +139,7 @@ eco-targets:
 # sign-off command on both levels and the project's checks with the changed
 # lane in all four places.
 METAL_LANE_RESULTS_DIR = build/metal_eco/check_lane/pnr/results/asap7/check_lane/base
-METAL_CHECKS = metal-eco-scan-check metal-eco-xcheck metal-eco-flat-timing metal-eco-targets
+METAL_CHECKS = wdata-hold-proof metal-eco-scan-check metal-eco-xcheck metal-eco-flat-timing metal-eco-targets
 
 .PHONY: signoff-metal-eco $(METAL_CHECKS)
 
@@ -154,6 +155,25 @@ signoff-metal-eco:
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "signoff-metal-eco: failed:$$failed"; exit 1; }
+
+# The lanes' write-data bit has two cycles at the top
+# (constraints/response_checker_metal_eco.sdc). The bus is proved to hold it in
+# the cycle after each lane request, and the proof must fail on a copy of the
+# bus that loads it while a request is active.
+FORMAL_DIR = build/formal/config_bus_hold
+wdata-hold-proof: metal-eco-tree
+	rm -rf $(FORMAL_DIR)
+	mkdir -p $(FORMAL_DIR)/bus $(FORMAL_DIR)/fault
+	cp tests/formal/config_bus_hold.sv tests/formal/config_bus_hold.sby $(METAL_TREE)/rtl/top_config_bus.sv $(FORMAL_DIR)/bus/
+	cp tests/formal/config_bus_hold.sv tests/formal/config_bus_hold.sby $(FORMAL_DIR)/fault/
+	sed '0,/^    if (start) begin$$/s//    if (request) begin/' $(METAL_TREE)/rtl/top_config_bus.sv > $(FORMAL_DIR)/fault/top_config_bus.sv
+	! cmp -s $(METAL_TREE)/rtl/top_config_bus.sv $(FORMAL_DIR)/fault/top_config_bus.sv
+	cd $(FORMAL_DIR)/bus && sby -f config_bus_hold.sby > sby.log 2>&1 || { tail -20 sby.log; exit 1; }
+	grep -q "config_bus_hold_prove\] DONE (PASS, rc=0)" $(FORMAL_DIR)/bus/sby.log
+	grep -q "config_bus_hold_cover\] DONE (PASS, rc=0)" $(FORMAL_DIR)/bus/sby.log
+	cd $(FORMAL_DIR)/fault && { sby -f config_bus_hold.sby prove > sby.log 2>&1; test $$? -eq 2; } || { tail -20 sby.log; exit 1; }
+	grep -q "failed assertion config_bus_hold\..* at config_bus_hold.sv:" $(FORMAL_DIR)/fault/sby.log
+	@echo "wdata-hold-proof: PASS (proved on the bus, reached by a cover, refuted on the faulty copy)"
 
 metal-eco-scan-check:
 	$(MAKE) scan-check-check_lane scan-check-response_checker SCAN_CHECK_STAGE=6_final \

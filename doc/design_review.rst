@@ -433,6 +433,6 @@ changed lane.
        the mux of ``EXACT_CASE`` in the cycle after the request. The top
        holds ``cfg_req_wdata`` from a request to its response, and its
        constraints give the pins a two-cycle setup path.
-     - the testbench's assertion that each lane's write data holds in the
-       cycle after its request, and sign-off timing of
-       ``response_checker_metal_eco``
+     - the formal proof that the bus holds the write data in the cycle
+       after each lane request (``make wdata-hold-proof``), and sign-off
+       timing of ``response_checker_metal_eco``

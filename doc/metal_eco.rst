@@ -316,9 +316,10 @@ starts a request, which it cannot do while a request is active, and it sets
 ``active`` on the same edge as ``cfg_req_valid``, so the bit is stable for two
 cycles. The top's functional constraints carry this as a two-cycle setup path
 to the four lanes' ``cfg_req_wdata[0]`` pins
-(``constraints/response_checker_metal_eco.sdc``), and the testbench asserts,
-for every request to a lane, that the lane's write data holds in the next
-cycle. The lane's own constraints keep one cycle from the port, which the
+(``constraints/response_checker_metal_eco.sdc``). ``make wdata-hold-proof``
+proves on the bus's RTL that the write data holds in the cycle after every
+request to a lane, and shows the proof failing on a copy of the bus that
+loads the data while a request is active. The lane's own constraints keep one cycle from the port, which the
 path meets. The pin carries the 92 um wire to group 1, about 14 fF against
 about 1 fF on every other input, and the top's drivers of it see the new view
 in the top's and the flat timing.
