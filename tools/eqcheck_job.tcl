@@ -1,4 +1,4 @@
-# usage: tclsh eqcheck_job.tcl TOP HINTS FINDINGS LIBERTY.. > job.yaml
+# usage: tclsh eqcheck_job.tcl TOP HINTS FINDINGS LIBERTY.. > job.yaml (HINTS - for none)
 # the reference, its boxes and the netlist are inputs/reference.v, inputs/reference.v.boxes and inputs/netlist.v
 lassign $argv top hints findings
 set libraries [lrange $argv 3 end]
@@ -29,14 +29,21 @@ puts "golden_x: $golden_x"
 puts "coarse_cells: true"
 puts "clock: \['clk'\]"
 puts "constants: {scan_en: 0}"
-puts "hints: \['$hints'\]"
+if {$hints ne "-"} {
+  puts "hints: \['$hints'\]"
+}
 puts "threads: 3"
 puts "budget_wall_s: 1200"
 puts "report_json: report.json"
 
-# keys that the synthesis hints ask for, such as clock_gates: as_enables
-foreach line [lines $hints/hints.lec] {
-  if {[regexp {^# the job needs (\w+): (\S+)$} $line -> key value]} {
-    puts "$key: $value"
+# keys that the synthesis hints ask for, such as clock_gates: as_enables; a
+# netlist as the golden needs the same
+if {$hints eq "-"} {
+  puts "clock_gates: as_enables"
+} else {
+  foreach line [lines $hints/hints.lec] {
+    if {[regexp {^# the job needs (\w+): (\S+)$} $line -> key value]} {
+      puts "$key: $value"
+    }
   }
 }

@@ -102,8 +102,19 @@ $(METAL_ECO_LANE)/synth/check_lane.v: tools/synth.tcl constraints/check_lane_fun
 	! grep -E '$(SYNTH_LOG_FAULTS)' $(METAL_ECO_LANE)/synth/synth.log
 	cat $(METAL_ECO_LANE)/synth/counts.txt
 
-metal-eco-equiv: $(METAL_ECO_LANE)/synth/check_lane.v $(METAL_ECO_LANE_RESULTS)/6_final.odb
-	$(call eqcheck_job,$(METAL_ECO_LANE)/eqcheck,$(METAL_ECO_LANE_RESULTS)/6_final.v,$(METAL_ECO_RTL_check_lane),$(METAL_ECO_LANE)/synth/hints)
+# The routed lane keeps the register names of the header-name ECO's
+# synthesis, and eqcheck found no relation between it and the patched RTL
+# within 1,500 s, with or without a reset. The proof is made in two steps,
+# which together give it: the patched lane's synthesis against the patched
+# RTL, and the routed lane against that synthesis, read as the golden.
+.PHONY: metal-eco-equiv-synth metal-eco-equiv-routed
+metal-eco-equiv: metal-eco-equiv-synth metal-eco-equiv-routed
+
+metal-eco-equiv-synth: $(METAL_ECO_LANE)/synth/check_lane.v
+	$(call eqcheck_job,$(METAL_ECO_LANE)/eqcheck_synth,$(METAL_ECO_LANE)/synth/check_lane.v,$(METAL_ECO_RTL_check_lane),$(METAL_ECO_LANE)/synth/hints)
+
+metal-eco-equiv-routed: $(METAL_ECO_LANE)/synth/check_lane.v $(METAL_ECO_LANE_RESULTS)/6_final.odb
+	$(call eqcheck_job,$(METAL_ECO_LANE)/eqcheck,$(METAL_ECO_LANE_RESULTS)/6_final.v,$(METAL_ECO_LANE)/synth/check_lane.v,-)
 
 # The top keeps its frozen layout; its GDS is merged again with this lane.
 metal-eco-top-gds: metal-eco-layout

@@ -49,8 +49,8 @@ define eqcheck_job
 	gatesyn ref --top check_lane $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
 	  --findings inputs/reference.found -o inputs/reference.v $(abspath $(or $(3),$(RTL_check_lane))) > reference.log 2>&1 && \
 	tclsh $(abspath tools/strip_ports.tcl) $(2) inputs/netlist.v scan_out && \
-	cp -r $(abspath $(or $(4),build/check_lane/synth/hints)) inputs/hints && \
-	tclsh $(abspath tools/eqcheck_job.tcl) check_lane inputs/hints inputs/reference.found $(EQCHECK_LIBS) > job.yaml && \
+	$(if $(filter -,$(4)),true,cp -r $(abspath $(or $(4),build/check_lane/synth/hints)) inputs/hints) && \
+	tclsh $(abspath tools/eqcheck_job.tcl) check_lane $(if $(filter -,$(4)),-,inputs/hints) inputs/reference.found $(EQCHECK_LIBS) > job.yaml && \
 	eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
 	grep Verdict $(1)/eqcheck.log
 endef
