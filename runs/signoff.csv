@@ -39,11 +39,11 @@ check_lane_metal_eco,excepted_endpoints,0
 check_lane_metal_eco,exceptions,2
 check_lane_metal_eco,hold_slack_ns,0.007878
 check_lane_metal_eco,period_ns,1.176
-check_lane_metal_eco,power_mw,13.6355
-check_lane_metal_eco,setup_slack_ns,0.031663
-check_lane_metal_eco,synth_cells,40006
-check_lane_metal_eco,timed_endpoints,53336
-check_lane_metal_eco,wire_length_um,387305
+check_lane_metal_eco,power_mw,13.6358
+check_lane_metal_eco,setup_slack_ns,0.02869
+check_lane_metal_eco,synth_cells,39941
+check_lane_metal_eco,timed_endpoints,53334
+check_lane_metal_eco,wire_length_um,387307
 response_checker,bench_context_loop_cycles,4
 response_checker,bench_ingress_gbps,217.69
 response_checker,bench_template_latency_cycles,9
@@ -76,6 +76,23 @@ response_checker_eco,setup_slack_ns,0.072269
 response_checker_eco,synth_cells,11104
 response_checker_eco,timed_endpoints,19954
 response_checker_eco,wire_length_um,636923
+response_checker_metal_eco,bench_context_loop_cycles,4
+response_checker_metal_eco,bench_ingress_gbps,217.69
+response_checker_metal_eco,bench_template_latency_cycles,9
+response_checker_metal_eco,cell_area_um2,3227.22
+response_checker_metal_eco,core_area_um2,120313
+response_checker_metal_eco,die_area_um2,205051
+response_checker_metal_eco,excepted_endpoints,16
+response_checker_metal_eco,exceptions,8
+response_checker_metal_eco,hold_slack_ns,0.010219
+response_checker_metal_eco,max_delays_ns,1.176
+response_checker_metal_eco,multicycles,3
+response_checker_metal_eco,period_ns,1.176
+response_checker_metal_eco,power_mw,88.3192
+response_checker_metal_eco,setup_slack_ns,0.072248
+response_checker_metal_eco,synth_cells,11104
+response_checker_metal_eco,timed_endpoints,19962
+response_checker_metal_eco,wire_length_um,636923
 script_engine,bench_context_loop_cycles,4
 script_engine,bench_ingress_gbps,217.69
 script_engine,bench_template_latency_cycles,9
