@@ -150,3 +150,21 @@ The header-name ECO's flat timing read +19.2 ps at func SS in ``release-1``.
 ``make metal-eco-targets`` passed every target: the lane's utilization
 55.6% placed and 58.7% final (at most 60%), SLVT shares of 5.2%, 1.3% and
 7.1%, channels, pin sides and the clock trees as before.
+
+DRC windows of the change
+-------------------------
+
+The deck runs on 45 of the lane's 225 windows a draw. Besides the lane run's
+own draw, 41 draws of ``--only drc`` with their own ``--out`` ran on this
+layout, seeds 2 to 23 and 26 to 45, each at ``-j 3``, and each passed with 0
+markers outside the stock rules. ``scripts/drc_windows.py`` on the
+header-name ECO's routed DEF, this DEF, the 39 changed nets and the 42
+draws' folders:
+
+.. code-block:: text
+
+   windows of 9.533 x 9.504 um, 15 x 15; changed nets 39
+   crossed 48, checked 48, left 0:
+
+The last window left, 14,3, fell in the draws of seeds 35 and 45. Every
+window that a changed wire crosses, old or new, has been checked once.
