@@ -75,3 +75,9 @@ metal-eco-trial-port-decode,check_lane,metal eco route,-72.1,,15.7,,0,,
 metal-eco-1,check_lane,metal eco route,18.9,0.0,8.1,,0,,
 metal-eco-signoff-1,check_lane,sign-off metal ECO,31.7,0.0,7.9,,0,8719.2,58.7
 metal-eco-signoff-1-top,response_checker,sign-off metal ECO,-36.1,-36.1,10.2,,0,,
+metal-eco-2,check_lane,metal eco route,16.1,0.0,8.1,,0,,
+metal-eco-signoff-2,check_lane,sign-off metal ECO,28.7,0.0,7.9,,0,8719.2,58.7
+metal-eco-signoff-2-top,response_checker,sign-off metal ECO,72.2,0.0,10.2,,0,,
+release-1-1,all,sign-off release,19.2,0.0,7.9,,0,,
+release-1-1-metal-eco,check_lane,sign-off metal ECO release,28.7,0.0,7.9,,0,8719.2,58.7
+release-1-1-handoff,all,hand-off views,,,,,,,
