@@ -352,13 +352,22 @@ Open points
        run (``handoff-2``, commit 2f5b310); the partitions' LEF and
        Liberty and every level's DEF equal what sign-off judged, and the
        GDS differ only in their dates; the top's own LEF and Liberty are
-       not read by sign-off
+       not read by sign-off. In the tree of release 1.1
+       (``release-1-1``, commit f5c9e9a) it built the three designs'
+       views, and the metal-only lane's GDS, LEF and Liberty equal what its
+       sign-off judged
    * - Scan chain lengths and shift time
      - see *Scan*
    * - Sign-off of the late change
      - SIGNOFF PASS at both levels under the release bars (``release-1``);
        the changed lane's LEF equals the frozen one, so outline, pins and
        budgets do not change
+   * - Sign-off of the metal-only change
+     - SIGNOFF PASS at both levels under the release bars
+       (``release-1-1``); the top's functional mode adds
+       ``response_checker_metal_eco.sdc``, a two-cycle setup path to the
+       lanes' ``cfg_req_wdata[0]`` pins, which the chip's constraints must
+       take with this design's views
    * - DRC coverage
      - the sign-off command's deck runs on a fifth of each die's windows,
        drawn at random; the chip's own full-die DRC of the merged GDS is

@@ -511,3 +511,60 @@ sign-off command's random draw of mutants fell outside the change.
 
 The workload must still reach 217 Gb/s at ingress, a template-line latency of
 at most 12 cycles and a context loop of at most 6 cycles.
+
+Sign-off
+--------
+
+``make signoff`` runs this design's stage last (``make signoff-metal-eco``),
+in the same tree as the frozen design and the header-name ECO. Both
+configurations include the frozen design's locked limits. The release run
+of release 1.1 (``release-1-1``, commit f5c9e9a) ran it from a clean clone,
+with the release bars:
+
+.. code-block:: text
+
+   metal eco held nets: 50445, changed nets: 39
+   SIGNOFF PASS check_lane_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS response_checker_metal_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   wdata-hold-proof: PASS (proved on the bus, reached by a cover, refuted on the faulty copy)
+
+.. list-table:: The metal-only ECO at sign-off (``release-1-1``)
+   :header-rows: 1
+
+   * - Figure
+     - Metal-only lane
+     - Header-name ECO's lane
+   * - setup, func, SS
+     - +28.7 ps
+     - +40.4 ps
+   * - hold, FF (func and shift)
+     - +7.9 ps
+     - +7.9 ps
+   * - setup, func, FF; hold, SS
+     - +119.5 ps; +17.8 ps
+     - +120.4 ps; +17.8 ps
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     -
+   * - nets rerouted
+     - 39 (target: at most 39)
+     -
+   * - base layers, placement, ports, pins, pin order, outline, clock tree
+     - 0 changes against the header-name ECO's routed lane
+     -
+   * - wire length, vias
+     - 387,307 um; 575,233
+     - 385,955 um; 574,658
+   * - power (workload, TT)
+     - 13.64 mW
+     - 13.63 mW
+   * - workload: ingress, template line, context loop
+     - 217.69 Gb/s, 9 cycles, 4 cycles
+     - the same
+
+The top with the metal-only lane in all four places has +72.2 ps of setup
+and +10.2 ps of hold, and 8 exceptions in its functional mode covering 16
+endpoints, the lanes' ``cfg_req_wdata[0]`` pins among them. Flat timing
+gives +19.3 ps of setup at SS and +7.9 ps of hold at FF, and the scan shift
+(2 and 12 chains), four-state (7 and 9 outputs) and target checks pass on
+this design.
