@@ -43,7 +43,7 @@ module check_lane #(
   input  logic         cfg_req_valid,
   input  logic         cfg_req_write,
   input  logic [9:0]   cfg_req_addr,
-  // every lane register is cleared by any write, so the write data is not used
+  // only COMPARE_CONTROL stores write data, in bit 0
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  cfg_req_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -71,6 +71,9 @@ module check_lane #(
     reset_stage   <= rst;
     ingress_reset <= reset_stage;
   end
+
+  // COMPARE_CONTROL.EXACT_CASE, from the register unit
+  logic exact_case;
 
   // lane number, tied at the top
   logic [1:0] lane_number;
@@ -316,6 +319,7 @@ module check_lane #(
     .clk                      (clk),
     .rst                      (reset_stage),
     .scan_en                  (scan_en),
+    .exact_case               (exact_case),
     .word_valid               (word_valid),
     .word_data                (word_data),
     .word_count               (word_count),
@@ -562,6 +566,7 @@ module check_lane #(
     .cfg_req_valid    (cfg_req_valid),
     .cfg_req_write    (cfg_req_write),
     .cfg_req_addr     (cfg_req_addr),
+    .cfg_req_wdata    (cfg_req_wdata[0]),
     .cfg_rsp_valid    (cfg_rsp_valid),
     .cfg_rsp_error    (cfg_rsp_error),
     .cfg_rsp_rdata    (cfg_rsp_rdata),
@@ -576,7 +581,8 @@ module check_lane #(
     .latency          (latency),
     .loop_start       (word_take & word_last),
     .loop_stall       (waiting | hold),
-    .loop_end         (wb_valid)
+    .loop_end         (wb_valid),
+    .exact_case       (exact_case)
   );
 
 endmodule

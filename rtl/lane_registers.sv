@@ -5,6 +5,7 @@ module lane_registers (
   input  logic        cfg_req_valid,
   input  logic        cfg_req_write,
   input  logic [9:0]  cfg_req_addr,
+  input  logic        cfg_req_wdata,
   output logic        cfg_rsp_valid,
   output logic        cfg_rsp_error,
   output logic [31:0] cfg_rsp_rdata,
@@ -20,7 +21,9 @@ module lane_registers (
   input  logic [5:0]  latency,
   input  logic        loop_start,
   input  logic        loop_stall,
-  input  logic        loop_end
+  input  logic        loop_end,
+
+  output logic        exact_case
 );
 
   logic reset;
@@ -68,7 +71,22 @@ module lane_registers (
     end
   end
 
-  // counters, cleared by any write; offset 7 is not used
+  // compare control at offset 7, which no counter uses. Its data bit is taken
+  // from the port a cycle after the request, under a two-cycle path: the top
+  // holds cfg_req_wdata from a request until that request's response.
+  logic control;
+
+  assign control = request_addr == 10'd7;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      exact_case <= 1'b0;
+    end else if (request & request_write & control) begin
+      exact_case <= cfg_req_wdata;
+    end
+  end
+
+  // counters, cleared by any write
   logic [8:0][31:0] counter;
   logic [8:0]       bump;
   logic [3:0]       index;
@@ -140,8 +158,14 @@ module lane_registers (
     end else begin
       cfg_rsp_valid <= request;
       if (request) begin
-        cfg_rsp_error <= ~known;
-        cfg_rsp_rdata <= (known & ~request_write) ? read_value : 32'd0;
+        cfg_rsp_error <= ~known & ~control;
+        if (known & ~request_write) begin
+          cfg_rsp_rdata <= read_value;
+        end else if (control & ~request_write) begin
+          cfg_rsp_rdata <= {31'd0, exact_case};
+        end else begin
+          cfg_rsp_rdata <= 32'd0;
+        end
       end
     end
   end

@@ -5,8 +5,7 @@ module lane_window (
   output logic [31:0] mask,
   output logic [31:0] capture,
   output logic [31:0] end_mark,
-  output logic        end_any,
-  output logic [31:0] header
+  output logic        end_any
 );
 
   // window byte i sits at line offset start+i, in the line of the first byte until the offset wraps
@@ -40,7 +39,6 @@ module lane_window (
   assign mask     = (rotated(head_flags[31:0], start) & head_part) | (rotated(tail_flags[31:0], start) & ~head_part);
   assign capture  = (head_capture & head_part) | (tail_capture & ~head_part);
   assign end_mark = (head_end & head_part) | (tail_end & ~head_part);
-  assign header   = (head_part & {32{head_flags[50]}}) | (~head_part & {32{tail_flags[50]}});
 
   // an end mark anywhere in the window, without reducing the 32 marks
   assign end_any = ((start != 5'd0) & head_flags[49] & (head_flags[48:44] >= start))

@@ -38,11 +38,13 @@
     wait_drain(4000);
   endtask
 
-  // workload: every connection, one beat a cycle
+  // workload: every connection, one beat a cycle. lines 0, 3, 4 and 6 are header names, and
+  // a quarter of their letters arrive in the other case
 
   task automatic run_workload();
     int captures [$];
     int masked [$];
+    int header_lines [$];
     real gbps;
     real beat_rate;
     int window_latency;
@@ -60,6 +62,10 @@
     define_step(0, 1, 2, 3, 0, 1'b0, 1'b1, 28'h0A0_0001);
     define_step(1, 2, 4, 3, 0, 1'b0, 1'b1, 28'h0A0_0002);
     define_step(2, 0, 0, 0, 0, 1'b1, 1'b1, 28'h0A0_0003);
+    header_lines = {0, 3, 4, 6};
+    foreach (header_lines[index]) begin
+      model.store.flags[header_lines[index]][HEADER_NAME] = 1'b1;
+    end
     load_all();
 
     default_policy();
@@ -67,6 +73,7 @@
     pad_to_beats = 1'b1;
     mismatch_percent = 2;
     back_to_back_percent = 10;
+    case_percent = 25;
     for (int connection = 0; connection < CONNECTIONS; connection++) begin
       start_connection(connection, 0, 0, 28'h5A5_0000 + 28'(connection), -1);
     end
@@ -84,6 +91,10 @@
     $display("FIGURE ingress_gbps %.2f", gbps);
     $display("FIGURE template_latency_cycles %0d", window_latency);
     $display("FIGURE context_loop_cycles %0d", context_loop);
+    $display("letters sent in the other case %0d, corrupted bytes in header-name lines %0d", case_changes,
+             header_corruptions);
+    require(case_changes > 0, "workload sent no letter in the other case");
+    require(header_corruptions > 0, "workload corrupted no byte of a header-name line");
     require(model.result_count[RESULT_PASS] > 0 && model.result_count[RESULT_MISMATCH] > 0,
             "workload made no pass or no mismatch verdict");
     report();
@@ -399,6 +410,12 @@
 
     // capture marks at bytes 1 to 31 of a line and 0 to 6 of the next
     capture_marks_at_every_byte();
+
+    // header-name lines
+    header_name_phases();
+
+    // COMPARE_CONTROL.EXACT_CASE
+    exact_case_phases();
     finish_run(1'b1, 1'b1);
   endtask
 
@@ -819,7 +836,7 @@
 
     // unused offsets in blocks, and addresses in no block
     unused = {16'h000C, 16'h0108, 16'h102C, 16'h103C, 16'h104C, 16'h1090, 16'h1FFC,
-              16'h201C, 16'h3028, 16'h4FFC, 16'h5030};
+              16'h202C, 16'h3028, 16'h4FFC, 16'h5030};
     foreach (unused[index]) begin
       write_expect(unused[index], 32'h1234_5678, RESPONSE_SLVERR);
       axi_read(unused[index], 0, data, response, completed);
@@ -876,8 +893,8 @@
     // unused offsets at each address bit of the core blocks take no write
     unused = {16'h0108, 16'h010C, 16'h0110, 16'h0120, 16'h0140, 16'h0180,
               16'h1050, 16'h1060, 16'h1090, 16'h10A0, 16'h10C0, 16'h1100, 16'h1200, 16'h1400, 16'h1800,
-              16'h201C, 16'h2028, 16'h2040, 16'h2080, 16'h2100, 16'h2200, 16'h2400, 16'h2800,
-              16'h501C, 16'h5030, 16'h5040, 16'h5080, 16'h5100, 16'h5200, 16'h5400, 16'h5800};
+              16'h203C, 16'h2028, 16'h2040, 16'h2080, 16'h2100, 16'h2200, 16'h2400, 16'h2800,
+              16'h503C, 16'h5030, 16'h5040, 16'h5080, 16'h5100, 16'h5200, 16'h5400, 16'h5800};
     foreach (unused[index]) begin
       write_expect(unused[index], 32'd0, RESPONSE_SLVERR);
     end
@@ -900,6 +917,9 @@
     wait_drain(4000);
     check_counters(1'b1);
 
+    // COMPARE_CONTROL, which leaves lanes 0 and 2 with the bit set for the counter writes below
+    compare_control_registers();
+
     // counters clear on any write
     counters = {ADDRESS_INGRESS_BEATS, ADDRESS_EVENT_WORDS, ADDRESS_VERDICTS_PASS, ADDRESS_VERDICTS_FAIL,
                 ADDRESS_TX_REQUESTS, ADDRESS_WINDOWS};
@@ -921,6 +941,8 @@
       read_expect(counters[index], 32'd0, RESPONSE_OKAY);
     end
     model.clear_core_counters();
+    check_controls("after a write to every counter");
+    set_exact(4'b0000);
 
     // one-byte segments of idle connections carry the top counters past bit 15, with the
     // beats that carry into bit 15 and bit 16 taken in opposite phases of axi_clk
@@ -1121,6 +1143,9 @@
                (kind == 0) ? "write" : "read", cycles, cycles + 1, pattern);
     end
     require(refused > 0, "no access was refused by a core reset");
+
+    // COMPARE_CONTROL across core resets
+    compare_control_resets();
     start_loop_connections(100, 16, 2);
     finish_run(1'b1, 1'b1);
   endtask
@@ -1291,4 +1316,1517 @@
     require(merge_switches > 0, "no two lanes' event words followed each other");
     $display("event words that followed a word of another lane: %0d", merge_switches);
     finish_run(1'b1, 1'b1);
+  endtask
+
+  // header-name lines
+
+  // a directed response and its outcome by the interface's rule
+  class directed_response;
+    int connection;
+    string label;
+    int result;
+    int length;
+    bit check_field;
+    bit [7:0] field [$];
+  endclass
+
+  directed_response directed [$];
+  int directed_results [4];
+  int directed_differing [4];
+  int model_differing;
+
+  // letter n of A to Z followed by a to z
+  function automatic bit [7:0] letter_at(int index);
+    int wrapped;
+    wrapped = index % 52;
+    return (wrapped < 26) ? 8'(8'h41 + wrapped) : 8'(8'h61 + wrapped - 26);
+  endfunction
+
+  // a random letter of either case
+  function automatic bit [7:0] random_letter();
+    return letter_at(random_below(52));
+  endfunction
+
+  // a one-line template of 32 given bytes
+  function automatic void define_line(int line, bit [7:0] bytes [$], bit [31:0] mask, int capture, int end_position,
+                                      bit header_name);
+    bit [255:0] data;
+    bit [63:0] flags;
+    for (int position = 0; position < 32; position++) begin
+      data[8 * position +: 8] = bytes[position];
+    end
+    flags = flags_word(mask, capture, -1, end_position);
+    flags[HEADER_NAME] = header_name;
+    model.write_line(line, data, flags);
+    load_lines.push_back(line);
+  endfunction
+
+  // a step that returns to itself after a pass and after a fail
+  function automatic void define_loop_step(int step, int line);
+    define_step(step, step, line, step, line, 1'b0, 1'b0, 28'h150_0000 + 28'(step));
+  endfunction
+
+  // length template bytes from byte 0 of line
+  function automatic void template_bytes(int line, int length, output bit [7:0] bytes [$]);
+    bytes.delete();
+    for (int offset = 0; offset < length; offset++) begin
+      bytes.push_back(model.store.data[(line + offset / 32) % LINES][offset % 32]);
+    end
+  endfunction
+
+  function automatic bit header_line(int line);
+    return model.store.flags[line % LINES][HEADER_NAME];
+  endfunction
+
+  // the bytes of field 0 in the capture words among words, in the order they came
+  function automatic void field_bytes(bit [63:0] words [$], output bit [7:0] bytes [$]);
+    bytes.delete();
+    foreach (words[index]) begin
+      bit [63:0] word;
+      word = words[index];
+      if ((word[63:61] == EVENT_CAPTURE || word[63:61] == EVENT_PARTIAL) && word[40:38] == 3'd0) begin
+        for (int count = 0; count <= int'(word[34:32]); count++) begin
+          bytes.push_back(word[8 * count +: 8]);
+        end
+      end
+    end
+  endfunction
+
+  function automatic string byte_text(bit [7:0] bytes [$]);
+    string text;
+    text = "";
+    foreach (bytes[index]) begin
+      text = {text, $sformatf("%02h", bytes[index])};
+    end
+    return text;
+  endfunction
+
+  function automatic bit same_bytes(bit [7:0] first [$], bit [7:0] second [$]);
+    if (first.size() != second.size()) begin
+      return 1'b0;
+    end
+    foreach (first[index]) begin
+      if (first[index] != second[index]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // queues a response on an active connection and keeps its expected verdict and field.
+  // the model's prediction is checked against that outcome before the lane sees the bytes
+  function automatic void send_response(int connection, bit [7:0] bytes [$], int lengths [$], int result,
+                                        bit check_field, bit [7:0] field [$], string label);
+    segment_pass pass;
+    directed_response entry;
+    bit [7:0] predicted [$];
+    int total;
+    total = 0;
+    foreach (lengths[index]) begin
+      total += lengths[index];
+    end
+    if (total != bytes.size() || model.connection_state(connection) != STATE_ACTIVE) begin
+      fail($sformatf("bench: %s on connection %0d is not a whole response to an active step", label, connection));
+    end
+
+    pass = new(model.store, connection, model.dialogs[connection]);
+    pass.exact_case = model.exact_case[connection % LANES];
+    foreach (bytes[index]) begin
+      pass.take(bytes[index]);
+    end
+    pass.finish();
+    if (pass.results.size() != 1 || pass.results[0] != result) begin
+      model_differing++;
+      fail($sformatf("model: %s gives %0d verdicts, the first with result %0d, where the interface gives one with result %0d",
+                     label, pass.results.size(), (pass.results.size() > 0) ? pass.results[0] : -1, result));
+    end
+    field_bytes(pass.words, predicted);
+    if (check_field && !same_bytes(predicted, field)) begin
+      model_differing++;
+      fail($sformatf("model: %s captures %s, the interface %s", label, byte_text(predicted), byte_text(field)));
+    end
+
+    entry = new();
+    entry.connection = connection;
+    entry.label = label;
+    entry.result = result;
+    entry.length = bytes.size();
+    entry.check_field = check_field;
+    entry.field = field;
+    directed.push_back(entry);
+    directed_results[result]++;
+    queue_response(connection, bytes, lengths);
+  endfunction
+
+  function automatic void send_whole(int connection, bit [7:0] bytes [$], int result, string label);
+    int lengths [$];
+    bit [7:0] none [$];
+    lengths = {bytes.size()};
+    send_response(connection, bytes, lengths, result, 1'b0, none, label);
+  endfunction
+
+  // waits for every queued response, then checks each one's verdict word and field on ev_
+  task automatic settle_responses(int limit);
+    int responses;
+    int differing;
+    string first_label;
+    wait_drain(limit);
+    responses = directed.size();
+    differing = 0;
+    while (directed.size() > 0) begin
+      directed_response entry;
+      bit [63:0] words [$];
+      bit [7:0] field [$];
+      int verdicts;
+      bit differs;
+      entry = directed.pop_front();
+      words = seen_events[entry.connection];
+      seen_events[entry.connection].delete();
+      verdicts = 0;
+      differs = 1'b0;
+      foreach (words[index]) begin
+        if (words[index][63:61] == EVENT_VERDICT) begin
+          verdicts++;
+          if (int'(words[index][40:38]) != entry.result || int'(words[index][37:22]) != entry.length) begin
+            differs = 1'b1;
+            fail($sformatf("%s: verdict with result %0d and length %0d, the interface gives result %0d and length %0d",
+                           entry.label, words[index][40:38], words[index][37:22], entry.result, entry.length));
+          end
+        end
+      end
+      if (verdicts != 1) begin
+        differs = 1'b1;
+        fail($sformatf("%s: %0d verdict words, expected one", entry.label, verdicts));
+      end
+      field_bytes(words, field);
+      if (entry.check_field && !same_bytes(field, entry.field)) begin
+        differs = 1'b1;
+        fail($sformatf("%s: captured %s, the interface gives %s as received", entry.label, byte_text(field),
+                       byte_text(entry.field)));
+      end
+      if (differs) begin
+        if (differing == 0) begin
+          first_label = entry.label;
+        end
+        differing++;
+        directed_differing[entry.result]++;
+      end
+    end
+    if (differing > 0) begin
+      $display("%0d of %0d responses differ from the interface's outcome, the first: %s", differing, responses,
+               first_label);
+    end
+  endtask
+
+  // every directed start carries one payload, so that a start writes no START_PAYLOAD
+  task automatic start_directed(int connection, int step, int line);
+    start_connection(connection, step, line, 28'h151_0000, 0);
+  endtask
+
+  function automatic void begin_directed();
+    directed_results = '{default: 0};
+    directed_differing = '{default: 0};
+    model_differing = 0;
+  endfunction
+
+  // every count is printed, since the error notes stop at 40
+  task automatic report_directed(string phase);
+    $display("%s: %0d responses expected to pass, %0d to mismatch, %0d with a field too long",
+             phase, directed_results[RESULT_PASS], directed_results[RESULT_MISMATCH],
+             directed_results[RESULT_FIELD_TOO_LONG]);
+    $display("%s: on ev_, %0d, %0d and %0d of them differ from that outcome; the model differs from it in %0d",
+             phase, directed_differing[RESULT_PASS], directed_differing[RESULT_MISMATCH],
+             directed_differing[RESULT_FIELD_TOO_LONG], model_differing);
+  endtask
+
+  // the phases rewrite lines and steps that earlier phases used. the connections of those
+  // phases are left waiting and get no further bytes
+  task automatic header_name_phases();
+    keep_events = 1'b1;
+    header_case();
+    header_unflagged();
+    header_symbols();
+
+    // the second time with EXACT_CASE set in lanes 0 and 2
+    for (int pass = 0; pass < 2; pass++) begin
+      set_exact((pass == 0) ? 4'b0000 : 4'b0101);
+      header_boundary();
+    end
+    set_exact(4'b0000);
+    header_masked();
+    header_capture();
+  endtask
+
+  // letters of a header-name line in the other case and in mixed case. line 100 + n holds
+  // letters n to n + 31 of the 52, so every letter, A, Z, a and z too, meets every byte of a
+  // line. splits move the template bytes across the byte lanes of a word
+  task automatic header_case();
+    bit [7:0] bytes [$];
+    bit [7:0] none [$];
+    int lengths [$];
+    int masked [$];
+    bit [31:0] mask;
+    int split;
+    begin_directed();
+    for (int index = 0; index < 52; index++) begin
+      bytes.delete();
+      for (int position = 0; position < 32; position++) begin
+        bytes.push_back(letter_at(index + position));
+      end
+      define_line(100 + index, bytes, 32'hFFFF_FFFF, -1, 31, 1'b1);
+      define_loop_step(100 + index, 100 + index);
+    end
+
+    // two header-name lines in one template, and one with masked bytes
+    for (int line = 160; line < 162; line++) begin
+      bytes.delete();
+      for (int position = 0; position < 32; position++) begin
+        bytes.push_back(letter_at(7 * line + 3 * position));
+      end
+      define_line(line, bytes, 32'hFFFF_FFFF, -1, (line == 161) ? 31 : -1, 1'b1);
+    end
+    define_loop_step(160, 160);
+    bytes.delete();
+    for (int position = 0; position < 32; position++) begin
+      bytes.push_back(letter_at(5 * position + 1));
+    end
+    masked = {0, 6, 7, 13, 24, 31};
+    mask = 32'hFFFF_FFFF;
+    foreach (masked[index]) begin
+      mask[masked[index]] = 1'b0;
+    end
+    define_line(170, bytes, mask, -1, 31, 1'b1);
+    define_loop_step(170, 170);
+    load_all();
+    default_policy();
+    ingress_enabled = 1'b1;
+    for (int index = 0; index < 52; index++) begin
+      start_directed(700 + index, 100 + index, 100 + index);
+    end
+    for (int index = 0; index < 16; index++) begin
+      start_directed(800 + index, 160, 160);
+    end
+    for (int index = 0; index < 4; index++) begin
+      start_directed(820 + index, 170, 170);
+    end
+
+    for (int round = 0; round < 5; round++) begin
+      for (int index = 0; index < 52; index++) begin
+        template_bytes(100 + index, 32, bytes);
+        case (round)
+          0: begin
+            lengths = {32};
+          end
+          1: begin
+            foreach (bytes[position]) begin
+              bytes[position] ^= 8'h20;
+            end
+            lengths = {32};
+          end
+          2: begin
+            foreach (bytes[position]) begin
+              bytes[position] ^= 8'h20;
+            end
+            split = index % 31 + 1;
+            lengths = {split, 32 - split};
+          end
+          3: begin
+            foreach (bytes[position]) begin
+              if ((position + index) % 2 == 0) begin
+                bytes[position] ^= 8'h20;
+              end
+            end
+            split = (7 * index) % 31 + 1;
+            lengths = {split, 32 - split};
+          end
+          default: begin
+            foreach (bytes[position]) begin
+              if (random_below(2) == 0) begin
+                bytes[position] ^= 8'h20;
+              end
+            end
+            lengths.delete();
+            split = 0;
+            while (split < 32) begin
+              int piece;
+              piece = random_range(1, 12);
+              if (piece > 32 - split) begin
+                piece = 32 - split;
+              end
+              lengths.push_back(piece);
+              split += piece;
+            end
+          end
+        endcase
+        send_response(700 + index, bytes, lengths, RESULT_PASS, 1'b0, none,
+                      $sformatf("header_case line %0d round %0d", 100 + index, round));
+      end
+
+      // the two-line template in the other case, split after every byte count from 1 to 64
+      for (int index = 0; index < 16; index++) begin
+        template_bytes(160, 64, bytes);
+        foreach (bytes[position]) begin
+          bytes[position] ^= 8'h20;
+        end
+        split = 16 * (round % 4) + index + 1;
+        if (split < 64) begin
+          lengths = {split, 64 - split};
+        end else begin
+          lengths = {64};
+        end
+        if (round == 4) begin
+          foreach (bytes[position]) begin
+            if (random_below(2) == 0) begin
+              bytes[position] ^= 8'h20;
+            end
+          end
+          lengths = {64};
+        end
+        send_response(800 + index, bytes, lengths, RESULT_PASS, 1'b0, none,
+                      $sformatf("header_case lines 160 and 161 round %0d split %0d", round, split));
+      end
+
+      // compared letters in the other case beside masked bytes of any value
+      for (int index = 0; index < 4; index++) begin
+        template_bytes(170, 32, bytes);
+        foreach (bytes[position]) begin
+          if (mask[position]) begin
+            bytes[position] ^= 8'h20;
+          end else begin
+            bytes[position] = 8'(random_below(256));
+          end
+        end
+        split = 8 * index + round + 1;
+        lengths = {split, 32 - split};
+        send_response(820 + index, bytes, lengths, RESULT_PASS, 1'b0, none,
+                      $sformatf("header_case masked line 170 round %0d split %0d", round, split));
+      end
+      settle_responses(8000);
+    end
+    report_directed("header_case");
+  endtask
+
+  // non-letter pairs that differ only in bit 5, in header-name lines: each one received
+  // for the other, both ways round, is a mismatch. lines 102 and 103 hold the same bytes
+  // in the reverse order and rotated
+  task automatic header_symbols();
+    bit [7:0] symbols [$];
+    bit [7:0] bytes [$];
+    int lines [$];
+    int connection;
+    begin_directed();
+    symbols = {8'h40, 8'h60, 8'h5B, 8'h7B, 8'h5C, 8'h7C, 8'h5D, 8'h7D, 8'h5E, 8'h7E, 8'h5F, 8'h7F,
+               8'hC1, 8'hE1, 8'hDA, 8'hFA, 8'h81, 8'hA1, 8'h9A, 8'hBA, 8'hC0, 8'hE0, 8'hDB, 8'hFB,
+               8'h01, 8'h21, 8'h1A, 8'h3A, 8'h00, 8'h20, 8'h41, 8'h7A};
+    lines = {101, 102, 103};
+    define_line(101, symbols, 32'hFFFF_FFFF, -1, 31, 1'b1);
+    bytes.delete();
+    for (int position = 0; position < 32; position++) begin
+      bytes.push_back(symbols[31 - position]);
+    end
+    define_line(102, bytes, 32'hFFFF_FFFF, -1, 31, 1'b1);
+    bytes.delete();
+    for (int position = 0; position < 32; position++) begin
+      bytes.push_back(symbols[(position + 11) % 32]);
+    end
+    define_line(103, bytes, 32'hFFFF_FFFF, -1, 31, 1'b1);
+    foreach (lines[index]) begin
+      define_loop_step(lines[index], lines[index]);
+    end
+    load_all();
+    default_policy();
+    ingress_enabled = 1'b1;
+
+    // one connection a byte of each line, with the letters A and z of the line left exact
+    connection = 900;
+    foreach (lines[index]) begin
+      for (int position = 0; position < 32; position++) begin
+        start_directed(connection, lines[index], lines[index]);
+        template_bytes(lines[index], 32, bytes);
+        if (ascii_letter(bytes[position])) begin
+          send_whole(connection, bytes, RESULT_PASS, $sformatf("header_symbols line %0d exact", lines[index]));
+        end else begin
+          bytes[position] ^= 8'h20;
+          send_whole(connection, bytes, RESULT_MISMATCH,
+                     $sformatf("header_symbols line %0d byte %0d received as %02h", lines[index], position,
+                               bytes[position]));
+        end
+        connection++;
+      end
+    end
+    settle_responses(8000);
+    report_directed("header_symbols");
+  endtask
+
+  // the letters of header_case in lines without the flag: a letter in the other case is a mismatch.
+  // header_case leaves connections 700 to 751 waiting at the start of lines 100 to 151 in their
+  // own loop steps, so every fourth of those lines is rewritten without the flag and nothing
+  // else is loaded
+  task automatic header_unflagged();
+    bit [7:0] bytes [$];
+    int position;
+    int index;
+    begin_directed();
+    for (int count = 0; count < 13; count++) begin
+      bytes.delete();
+      for (int position = 0; position < 32; position++) begin
+        bytes.push_back(letter_at(4 * count + position));
+      end
+      define_line(100 + 4 * count, bytes, 32'hFFFF_FFFF, -1, 31, 1'b0);
+    end
+    load_all();
+    default_policy();
+
+    // exact, then one letter in the other case at bytes 0, 31 and, over three rounds, every
+    // other byte, then all
+    for (int round = 0; round < 7; round++) begin
+      for (int count = 0; count < 13; count++) begin
+        index = 4 * count;
+        template_bytes(100 + index, 32, bytes);
+        case (round)
+          0: position = -1;
+          1: position = 0;
+          2: position = 31;
+          3, 4, 5: position = (13 * (round - 3) + count) % 32;
+          default: position = 32;
+        endcase
+        if (position < 0) begin
+          send_whole(700 + index, bytes, RESULT_PASS, $sformatf("header_unflagged line %0d exact", 100 + index));
+        end else if (position < 32) begin
+          bytes[position] ^= 8'h20;
+          send_whole(700 + index, bytes, RESULT_MISMATCH,
+                     $sformatf("header_unflagged line %0d byte %0d received as %c", 100 + index, position,
+                               bytes[position]));
+        end else begin
+          foreach (bytes[offset]) begin
+            bytes[offset] ^= 8'h20;
+          end
+          send_whole(700 + index, bytes, RESULT_MISMATCH,
+                     $sformatf("header_unflagged line %0d every letter in the other case", 100 + index));
+        end
+      end
+      settle_responses(8000);
+    end
+    report_directed("header_unflagged");
+  endtask
+
+  // three-line templates, lines 10 to 12 flagged, unflagged, flagged and lines 20 to 22 the
+  // other way round. twelve connections a lane take turns one segment each, so a segment
+  // mostly finds its slot reused and starts a window stream at the byte where the last one
+  // stopped, from the flag kept in the context. the first segment takes 1 to 63 bytes, so
+  // windows start at every byte and words straddle both boundaries. the one letter in the
+  // other case lies within four bytes of a boundary, or every letter of the flagged lines is
+  // in the other case. each split is sent with every third of these cases, so every case still
+  // meets splits at every byte of a word and in both of the first two lines
+  task automatic header_boundary();
+    bit [7:0] bytes [$];
+    bit [7:0] none [$];
+    int lengths [$];
+    int firsts [2];
+    int next_case [2];
+    int differences [$];
+    int case_splits [$];
+    int case_differences [$];
+    int cases;
+    int template_index;
+    int split;
+    int difference;
+    bit sent;
+    begin_directed();
+    firsts = '{10, 20};
+    for (int index = 0; index < 2; index++) begin
+      for (int count = 0; count < 3; count++) begin
+        bytes.delete();
+        for (int position = 0; position < 32; position++) begin
+          bytes.push_back(random_letter());
+        end
+        define_line(firsts[index] + count, bytes, 32'hFFFF_FFFF, -1, (count == 2) ? 31 : -1,
+                    (count % 2 == 0) == (index == 0));
+      end
+      define_loop_step(firsts[index], firsts[index]);
+    end
+    load_all();
+    default_policy();
+    ingress_enabled = 1'b1;
+    for (int connection = 1000; connection < 1048; connection++) begin
+      template_index = (connection / 4) % 2;
+      start_directed(connection, firsts[template_index], firsts[template_index]);
+    end
+
+    differences = {28, 29, 30, 31, 32, 33, 34, 35, 60, 61, 62, 63, 64, 65, 66, 67, -1};
+    for (int first_length = 1; first_length < 64; first_length++) begin
+      foreach (differences[index]) begin
+        if ((first_length + index) % 3 == 0) begin
+          case_splits.push_back(first_length);
+          case_differences.push_back(differences[index]);
+        end
+      end
+    end
+    cases = case_splits.size();
+    next_case = '{0, 0};
+    do begin
+      sent = 1'b0;
+      for (int connection = 1000; connection < 1048; connection++) begin
+        template_index = (connection / 4) % 2;
+        if (next_case[template_index] < cases) begin
+          split = case_splits[next_case[template_index]];
+          difference = case_differences[next_case[template_index]];
+          next_case[template_index]++;
+          template_bytes(firsts[template_index], 96, bytes);
+          if (split < 32) begin
+            lengths = {split, 64, 32 - split};
+          end else begin
+            lengths = {split, 96 - split};
+          end
+          if (difference >= 0) begin
+            bytes[difference] ^= 8'h20;
+            send_response(connection, bytes, lengths,
+                          folds(connection, firsts[template_index] + difference / 32) ? RESULT_PASS : RESULT_MISMATCH,
+                          1'b0, none, $sformatf("header_boundary lines %0d to %0d split %0d byte %0d in the other case",
+                                                firsts[template_index], firsts[template_index] + 2, split, difference));
+          end else begin
+            foreach (bytes[offset]) begin
+              if (header_line(firsts[template_index] + offset / 32)) begin
+                bytes[offset] ^= 8'h20;
+              end
+            end
+            send_response(connection, bytes, lengths, exact_set[connection % LANES] ? RESULT_MISMATCH : RESULT_PASS,
+                          1'b0, none,
+                          $sformatf("header_boundary lines %0d to %0d split %0d header-name lines in the other case",
+                                    firsts[template_index], firsts[template_index] + 2, split));
+          end
+          sent = 1'b1;
+        end
+      end
+      settle_responses(8000);
+    end while (sent);
+    report_directed("header_boundary");
+  endtask
+
+  // masked bytes of header-name lines and of other lines take any value, with the compared
+  // bytes exact. line 120 is a header name, line 121 the same bytes without the flag, and
+  // lines 122 and 123 a header name whose masked bytes meet at the line boundary, with the
+  // end mark on a masked byte
+  task automatic header_masked();
+    bit [7:0] bytes [$];
+    bit [7:0] symbols [$];
+    int masked [$];
+    int lines [$];
+    bit [31:0] mask;
+    bit [31:0] boundary_mask;
+    int lengths [$];
+    int split;
+    bit [7:0] none [$];
+    begin_directed();
+    symbols = {8'h40, 8'h5B, 8'h5C, 8'h5D, 8'h5E, 8'h5F, 8'hC1, 8'h01};
+    bytes.delete();
+    for (int position = 0; position < 32; position++) begin
+      bytes.push_back((position % 4 == 1) ? symbols[position / 4] : letter_at(3 * position + 2));
+    end
+    masked = {0, 1, 5, 8, 9, 13, 16, 22, 25, 27, 30, 31};
+    mask = 32'hFFFF_FFFF;
+    foreach (masked[index]) begin
+      mask[masked[index]] = 1'b0;
+    end
+    define_line(120, bytes, mask, -1, 31, 1'b1);
+    define_line(121, bytes, mask, -1, 31, 1'b0);
+    boundary_mask = 32'h7FFF_FFFF;
+    define_line(122, bytes, boundary_mask, -1, -1, 1'b1);
+    boundary_mask = 32'hFFEF_FFFE;
+    define_line(123, bytes, boundary_mask, -1, 20, 1'b1);
+    lines = {120, 121, 122};
+    foreach (lines[index]) begin
+      define_loop_step(lines[index], lines[index]);
+    end
+    load_all();
+    default_policy();
+    ingress_enabled = 1'b1;
+    for (int connection = 0; connection < 24; connection++) begin
+      start_directed(1100 + connection, lines[connection % 3], lines[connection % 3]);
+    end
+
+    // masked bytes in the other case, as their bit-5 partner, with bit 7 set, zero, or at random
+    for (int round = 0; round < 4; round++) begin
+      for (int connection = 0; connection < 24; connection++) begin
+        int line;
+        int length;
+        line = lines[connection % 3];
+        length = (line == 122) ? 53 : 32;
+        template_bytes(line, length, bytes);
+        foreach (bytes[offset]) begin
+          if (!model.store.flags[line + offset / 32][offset % 32]) begin
+            case ((round + connection / 3) % 4)
+              0: bytes[offset] ^= 8'h20;
+              1: bytes[offset] ^= 8'hA0;
+              2: bytes[offset] = 8'h00;
+              default: bytes[offset] = 8'(random_below(256));
+            endcase
+          end
+        end
+        split = (connection / 3) % 8 + 1;
+        lengths = {split, length - split};
+        send_response(1100 + connection, bytes, lengths, RESULT_PASS, 1'b0, none,
+                      $sformatf("header_masked line %0d round %0d", line, round));
+      end
+      settle_responses(8000);
+    end
+
+    // a compared byte still counts: a non-letter pair in the header name, a letter in the other line
+    template_bytes(120, 32, bytes);
+    bytes[17] ^= 8'h20;
+    send_whole(1100, bytes, RESULT_MISMATCH, "header_masked line 120 compared byte 17 as its bit-5 partner");
+    template_bytes(121, 32, bytes);
+    bytes[2] ^= 8'h20;
+    send_whole(1101, bytes, RESULT_MISMATCH, "header_masked line 121 compared letter 2 in the other case");
+    settle_responses(4000);
+    report_directed("header_masked");
+  endtask
+
+  // fields under capture marks of header-name lines. a letter delimiter closes its field in
+  // either case, the field bytes are reported as received, and without the flag a delimiter
+  // in the other case is a field byte
+  task automatic header_capture();
+    bit [7:0] bytes [$];
+    int connection;
+    begin_directed();
+
+    // delimiters X and x at byte 0, [ at byte 9, Q at byte 20 and ; at byte 3
+    for (int line = 130; line < 136; line++) begin
+      bytes.delete();
+      for (int position = 0; position < 32; position++) begin
+        bytes.push_back(letter_at(11 * line + 5 * position));
+      end
+      case (line)
+        130, 132: bytes[0] = "X";
+        131: bytes[0] = "x";
+        133: bytes[9] = "[";
+        134: bytes[20] = "Q";
+        default: bytes[3] = ";";
+      endcase
+      define_line(line, bytes, 32'hFFFF_FFFF, (line == 133) ? 9 : (line == 134) ? 20 : (line == 135) ? 3 : 0, 31,
+                  line != 132);
+      define_loop_step(line, line);
+    end
+    load_all();
+    default_policy();
+    ingress_enabled = 1'b1;
+    connection = 1200;
+
+    // X received as x after 0 to 7 field bytes, the rest of the line in the other case
+    for (int length = 0; length < 8; length++) begin
+      capture_case(connection, 130, 0, length, "x", 1'b1, 0, RESULT_PASS, length);
+      connection++;
+    end
+
+    // the same delimiter case, with the rest exact
+    capture_case(connection, 130, 0, 4, "X", 1'b0, 0, RESULT_PASS, 4);
+    connection++;
+
+    // x received as X
+    capture_case(connection, 131, 0, 3, "X", 1'b1, 0, RESULT_PASS, 3);
+    connection++;
+
+    // without the flag, x is a field byte and X closes the field; the rest in the other case mismatches
+    capture_case(connection, 132, 0, 4, "x", 1'b0, 0, RESULT_PASS, 5);
+    connection++;
+    capture_case(connection, 132, 0, 4, "X", 1'b1, 0, RESULT_MISMATCH, 4);
+    connection++;
+
+    // { is a field byte of the header-name delimiter [
+    capture_case(connection, 133, 9, 3, "{", 1'b0, 0, RESULT_PASS, 4);
+    connection++;
+
+    // Q received as q in the middle of the line, and ; after mixed case
+    capture_case(connection, 134, 20, 5, "q", 1'b1, 0, RESULT_PASS, 5);
+    connection++;
+    capture_case(connection, 135, 3, 7, ";", 1'b1, 0, RESULT_PASS, 7);
+    connection++;
+    capture_case(connection, 135, 3, 7, ";", 1'b0, 0, RESULT_PASS, 7);
+    connection++;
+
+    // a field of 18 bytes closed by x, and one of 7 split by the segment end after 5
+    capture_case(connection, 130, 0, 18, "x", 1'b0, 0, RESULT_FIELD_TOO_LONG, 16);
+    connection++;
+    capture_case(connection, 130, 0, 7, "x", 1'b0, 5, RESULT_PASS, 7);
+    connection++;
+    settle_responses(8000);
+    report_directed("header_capture");
+  endtask
+
+  // a response to line whose capture mark is at mark: the line's bytes before the mark, length
+  // bytes of mixed case, the received byte closing, then the rest of the line, in the other case
+  // when flipped. a received byte that does not close the field is followed by the delimiter
+  // itself. captured is the count of bytes expected in the capture words, split the first
+  // segment's length or 0 for one segment
+  task automatic capture_case(int connection, int line, int mark, int length, bit [7:0] received, bit flipped,
+                              int split, int result, int captured);
+    string mixed;
+    bit [7:0] template [$];
+    bit [7:0] bytes [$];
+    bit [7:0] field [$];
+    int lengths [$];
+    bit closes;
+    string label;
+
+    // no X, Q, x or q, so that no field byte closes a field early
+    mixed = "aBcDeFgHiJkLmNoPrStU";
+    start_directed(connection, line, line);
+    template_bytes(line, 32, template);
+    closes = template_equal(folds(connection, line), received, template[mark]);
+    for (int position = 0; position < mark; position++) begin
+      bytes.push_back(flipped ? template[position] ^ 8'h20 : template[position]);
+    end
+    for (int index = 0; index < length; index++) begin
+      bytes.push_back(mixed[index]);
+    end
+    bytes.push_back(received);
+    if (!closes) begin
+      bytes.push_back(template[mark]);
+    end
+    for (int position = mark + 1; position < 32; position++) begin
+      bytes.push_back(flipped ? template[position] ^ 8'h20 : template[position]);
+    end
+    for (int index = 0; index < captured; index++) begin
+      field.push_back(bytes[mark + index]);
+    end
+    if (split > 0) begin
+      lengths = {split, bytes.size() - split};
+    end else begin
+      lengths = {bytes.size()};
+    end
+    label = $sformatf("header_capture line %0d field of %0d, then %c", line, length, received);
+    if (flipped) begin
+      label = {label, ", the rest in the other case"};
+    end
+    send_response(connection, bytes, lengths, result, 1'b1, field, label);
+  endtask
+
+  // COMPARE_CONTROL
+
+  // the register accesses of these phases are made by one process, since each call of the
+  // AXI tasks adds its own copy of them to the compiled bench. a caller waits for its own
+  // access, so the accesses keep their order
+  bit request_writes [$];
+  bit [15:0] request_addresses [$];
+  bit [31:0] request_data [$];
+  bit [3:0] request_strobes [$];
+  bit [1:0] answer_responses [$];
+  bit [31:0] answer_data [$];
+  bit answer_completed [$];
+  int requests_served;
+
+  initial begin : register_process
+    bit [31:0] data;
+    bit [1:0] response;
+    bit completed;
+    requests_served = 0;
+    wait (period_ns > 0.0);
+    forever begin
+      wait_cycles(1);
+      if (requests_served < request_writes.size()) begin
+        if (request_writes[requests_served]) begin
+          axi_write(request_addresses[requests_served], request_data[requests_served], request_strobes[requests_served],
+                    0, 0, 0, response, completed);
+          data = 32'd0;
+        end else begin
+          axi_read(request_addresses[requests_served], 0, data, response, completed);
+        end
+        answer_responses.push_back(response);
+        answer_data.push_back(data);
+        answer_completed.push_back(completed);
+        requests_served++;
+      end
+    end
+  end
+
+  task automatic register_access(bit write, bit [15:0] address, bit [31:0] data, bit [3:0] strobe,
+                                 output bit [1:0] response, output bit [31:0] read_data, output bit completed);
+    int ticket;
+    ticket = request_writes.size();
+    request_writes.push_back(write);
+    request_addresses.push_back(address);
+    request_data.push_back(data);
+    request_strobes.push_back(strobe);
+    while (requests_served <= ticket) begin
+      wait_cycles(1);
+    end
+    response = answer_responses[ticket];
+    read_data = answer_data[ticket];
+    completed = answer_completed[ticket];
+  endtask
+
+  task automatic access_expect(bit write, bit [15:0] address, bit [31:0] data, bit [1:0] expected);
+    bit [1:0] response;
+    bit [31:0] read_data;
+    bit completed;
+    register_access(write, address, data, 4'hF, response, read_data, completed);
+    if (!completed || response !== expected) begin
+      fail($sformatf("%s %04h answered %0d, expected %0d", write ? "write to" : "read of", address, response, expected));
+    end
+  endtask
+
+  // equality of a template line in the connection's lane, by the EXACT_CASE the bench has written
+  function automatic bit folds(int connection, int line);
+    return header_line(line) && !exact_set[connection % LANES];
+  endfunction
+
+  // the model takes the value as changing from the request to the response, as the interface allows
+  task automatic control_write(int lane, bit [31:0] data, bit [3:0] strobe, bit [1:0] expected);
+    bit [1:0] response;
+    bit completed;
+    bit [31:0] read_data;
+    model.control_write_sent(lane, data, strobe);
+    register_access(1'b1, lane_address(lane, LANE_COMPARE_CONTROL), data, strobe, response, read_data, completed);
+    model.control_write_answered(lane, completed && response == RESPONSE_OKAY);
+    if (expected == RESPONSE_OKAY && strobe == 4'hF) begin
+      exact_set[lane] = data[0];
+    end
+    if (!completed || response !== expected) begin
+      fail($sformatf("COMPARE_CONTROL write %08h with strobe %b to lane %0d answered %0d, expected %0d", data, strobe,
+                     lane, response, expected));
+    end
+  endtask
+
+  task automatic set_exact(bit [3:0] lanes);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (exact_set[lane] != lanes[lane]) begin
+        control_write(lane, 32'(lanes[lane]), 4'hF, RESPONSE_OKAY);
+      end
+    end
+  endtask
+
+  task automatic check_control(int lane, string label);
+    bit [31:0] data;
+    bit [1:0] response;
+    bit completed;
+    register_access(1'b0, lane_address(lane, LANE_COMPARE_CONTROL), 32'd0, 4'hF, response, data, completed);
+    if (!completed || response !== RESPONSE_OKAY || data !== {31'd0, exact_set[lane]}) begin
+      fail($sformatf("%s: lane %0d COMPARE_CONTROL reads %08h with response %0d, expected %08h with OKAY", label, lane,
+                     data, response, {31'd0, exact_set[lane]}));
+    end
+    if (model.compare_control(lane) != {31'd0, exact_set[lane]}) begin
+      fail($sformatf("model: %s: lane %0d COMPARE_CONTROL is %08h, the interface gives %08h", label, lane,
+                     model.compare_control(lane), {31'd0, exact_set[lane]}));
+    end
+  endtask
+
+  task automatic check_controls(string label);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_control(lane, label);
+    end
+  endtask
+
+  // every letter of bytes in the other case
+  function automatic void flip_letters(ref bit [7:0] bytes [$]);
+    foreach (bytes[index]) begin
+      if (ascii_letter(bytes[index])) begin
+        bytes[index] ^= 8'h20;
+      end
+    end
+  endfunction
+
+  // result of a response to the connection's template from line, with no field, by the lane's value
+  function automatic int directed_result(int connection, int line, bit [7:0] bytes [$]);
+    foreach (bytes[offset]) begin
+      int at_line;
+      at_line = (line + offset / 32) % LINES;
+      if (model.store.flags[at_line][offset % 32]
+          && !template_equal(folds(connection, at_line), bytes[offset], model.store.data[at_line][offset % 32])) begin
+        return RESULT_MISMATCH;
+      end
+    end
+    return RESULT_PASS;
+  endfunction
+
+  // the lines and connections of all three phases are set up in one place
+  task automatic exact_case_phases();
+    int connections [$];
+    int lines [$];
+    exact_case_lines();
+    load_listed();
+    default_policy();
+    ingress_enabled = 1'b1;
+
+    // nine connections a lane for the toggle, one a lane for the crossing, six in lane 1
+    // for the write in a segment
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 9; index++) begin
+        connections.push_back(1300 + 4 * index + lane);
+        lines.push_back((index < 4) ? 180 : (index < 6) ? 181 : 183);
+      end
+      connections.push_back(1360 + lane);
+      lines.push_back(181);
+    end
+    for (int form = 0; form < 6; form++) begin
+      connections.push_back(1501 + 4 * form);
+      lines.push_back(190);
+    end
+    foreach (connections[index]) begin
+      start_directed(connections[index], lines[index], lines[index]);
+    end
+
+    exact_case_toggle();
+    exact_case_crossing();
+    exact_case_write_in_segment();
+    check_controls("end of the exact-case phases");
+  endtask
+
+  // line 180 is a one-line header name, lines 181 and 182 a two-line one, line 183 has no
+  // flag, line 184 is a header name with a field at byte 5 that K closes, and lines 190 and
+  // 191 are a two-line header name. each template's step returns to itself
+  function automatic void exact_case_lines();
+    bit [7:0] bytes [$];
+    int steps [$];
+    for (int line = 180; line < 185; line++) begin
+      bytes.delete();
+      for (int offset = 0; offset < 32; offset++) begin
+        bytes.push_back(letter_at(9 * line + 7 * offset));
+      end
+      if (line == 184) begin
+        bytes[5] = "K";
+      end
+      define_line(line, bytes, 32'hFFFF_FFFF, (line == 184) ? 5 : -1, (line == 181) ? -1 : 31, line != 183);
+    end
+    for (int line = 190; line < 192; line++) begin
+      bytes.delete();
+      for (int offset = 0; offset < 32; offset++) begin
+        bytes.push_back(letter_at(13 * line + 5 * offset));
+      end
+      define_line(line, bytes, 32'hFFFF_FFFF, -1, (line == 191) ? 31 : -1, 1'b1);
+    end
+    steps = {180, 181, 183, 184, 190};
+    foreach (steps[index]) begin
+      define_loop_step(steps[index], steps[index]);
+    end
+  endfunction
+
+  // the writes of load_all, without its timing checks
+  task automatic load_listed();
+    bit [15:0] addresses [$];
+    bit [31:0] values [$];
+    while (load_lines.size() > 0) begin
+      int line;
+      bit [63:0] flags;
+      line = load_lines.pop_front();
+      for (int word = 0; word < 8; word++) begin
+        addresses.push_back(ADDRESS_TPL_DATA + 16'(4 * word));
+        values.push_back({model.store.data[line][4 * word + 3], model.store.data[line][4 * word + 2],
+                          model.store.data[line][4 * word + 1], model.store.data[line][4 * word]});
+      end
+      flags = model.store.flags[line];
+      addresses = {addresses, ADDRESS_TPL_FLAGS_LO, ADDRESS_TPL_FLAGS_HI, ADDRESS_TPL_WRITE};
+      values = {values, flags[31:0], flags[63:32], 32'(line)};
+    end
+    while (load_steps.size() > 0) begin
+      int step;
+      bit [63:0] record;
+      step = load_steps.pop_front();
+      record = model.store.steps[step];
+      addresses = {addresses, ADDRESS_STEP_LO, ADDRESS_STEP_HI, ADDRESS_STEP_WRITE};
+      values = {values, record[31:0], record[63:32], 32'(step)};
+    end
+    foreach (addresses[index]) begin
+      access_expect(1'b1, addresses[index], values[index], RESPONSE_OKAY);
+    end
+  endtask
+
+  // the counters of check_counters but WINDOWS, read in one loop
+  task automatic check_counter_list();
+    bit [15:0] addresses [$];
+    longint unsigned expected [$];
+    bit [31:0] data;
+    bit [1:0] response;
+    bit completed;
+    addresses = {ADDRESS_INGRESS_BEATS, ADDRESS_EVENT_WORDS, ADDRESS_VERDICTS_PASS, ADDRESS_VERDICTS_FAIL,
+                 ADDRESS_TX_REQUESTS};
+    expected = {model.ingress_beats, model.event_words, model.verdicts_pass, model.verdicts_fail, model.tx_requests};
+    for (int lane = 0; lane < LANES; lane++) begin
+      addresses.push_back(lane_address(lane, LANE_BEATS));
+      expected.push_back(model.lane_beats[lane]);
+      addresses.push_back(lane_address(lane, LANE_SEGMENTS));
+      expected.push_back(model.lane_segments[lane]);
+      addresses.push_back(lane_address(lane, LANE_VERDICTS));
+      expected.push_back(model.lane_verdicts[lane]);
+      addresses.push_back(lane_address(lane, LANE_UNEXPECTED));
+      expected.push_back(model.lane_unexpected[lane]);
+      addresses.push_back(lane_address(lane, LANE_CAPTURES));
+      expected.push_back(model.lane_captures[lane]);
+      addresses.push_back(lane_address(lane, LANE_EVENTS));
+      expected.push_back(model.lane_events[lane]);
+    end
+    foreach (addresses[index]) begin
+      register_access(1'b0, addresses[index], 32'd0, 4'hF, response, data, completed);
+      if (!completed || response !== RESPONSE_OKAY || data !== 32'(expected[index])) begin
+        fail($sformatf("counter at %04h reads %0d, expected %0d", addresses[index], data, expected[index]));
+      end
+    end
+  endtask
+
+  // header-name lines with letters in the other case pass with EXACT_CASE clear, mismatch
+  // with it set and pass once it is clear again, in each lane on its own, and a line without
+  // the flag compares exactly under both values. lanes 0 and 2 take the bit in round 1,
+  // lanes 1 and 3 in round 2
+  task automatic exact_case_toggle();
+    bit [7:0] bytes [$];
+    bit [7:0] none [$];
+    int lengths [$];
+    bit [3:0] settings [$];
+    int connection;
+    int split;
+    int position;
+    int result;
+    bit closes;
+    begin_directed();
+    settings = {4'b0000, 4'b0101, 4'b1010, 4'b0000};
+    foreach (settings[round]) begin
+      set_exact(settings[round]);
+      check_controls($sformatf("exact_case_toggle round %0d", round));
+      for (int lane = 0; lane < LANES; lane++) begin
+        // line 180: every letter in the other case, whole and split, one letter, and exact
+        for (int form = 0; form < 4; form++) begin
+          connection = 1300 + 4 * form + lane;
+          template_bytes(180, 32, bytes);
+          split = (5 * round + 3 * lane + form) % 31 + 1;
+          if (form == 0) begin
+            lengths = {32};
+          end else begin
+            lengths = {split, 32 - split};
+          end
+          case (form)
+            0, 1: flip_letters(bytes);
+            2: bytes[(7 * round + 9 * lane) % 32] ^= 8'h20;
+            default: ;
+          endcase
+          send_response(connection, bytes, lengths, directed_result(connection, 180, bytes), 1'b0, none,
+                        $sformatf("exact_case_toggle round %0d line 180 form %0d split %0d", round, form, split));
+        end
+
+        // lines 181 and 182: every letter, and one within four bytes of the boundary
+        for (int form = 0; form < 2; form++) begin
+          connection = 1316 + 4 * form + lane;
+          template_bytes(181, 64, bytes);
+          split = (16 * round + 4 * lane + 7 * form) % 63 + 1;
+          lengths = {split, 64 - split};
+          if (form == 0) begin
+            flip_letters(bytes);
+          end else begin
+            position = 28 + (round + 2 * lane) % 8;
+            bytes[position] ^= 8'h20;
+          end
+          send_response(connection, bytes, lengths, directed_result(connection, 181, bytes), 1'b0, none,
+                        $sformatf("exact_case_toggle round %0d lines 181 and 182 form %0d split %0d", round, form, split));
+        end
+
+        // line 183 without the flag: exact, one letter, every letter
+        for (int form = 0; form < 3; form++) begin
+          connection = 1324 + 4 * form + lane;
+          template_bytes(183, 32, bytes);
+          case (form)
+            1: bytes[(11 * round + 5 * lane + 3) % 32] ^= 8'h20;
+            2: flip_letters(bytes);
+            default: ;
+          endcase
+          result = directed_result(connection, 183, bytes);
+          if (result != ((form == 0) ? RESULT_PASS : RESULT_MISMATCH)) begin
+            fail($sformatf("bench: line 183 form %0d does not compare exactly", form));
+          end
+          split = (3 * round + lane + 13 * form) % 31 + 1;
+          lengths = {split, 32 - split};
+          send_response(connection, bytes, lengths, result, 1'b0, none,
+                        $sformatf("exact_case_toggle round %0d line 183 form %0d", round, form));
+        end
+
+        // line 184: the delimiter received as k after a field of 3, then the line exact or
+        // in the other case. k closes the field only where the line folds
+        for (int form = 0; form < 2; form++) begin
+          connection = 1340 + 4 * form + lane;
+          closes = folds(connection, 184);
+          capture_case(connection, 184, 5, 3, "k", form == 1, (form == 1) ? 4 + lane : 0,
+                       (form == 1 && !closes) ? RESULT_MISMATCH : RESULT_PASS, closes ? 3 : 4);
+        end
+      end
+      settle_responses(8000);
+      check_counter_list();
+    end
+    report_directed("exact_case_toggle");
+  endtask
+
+  // one connection a lane keeps its slot, so the second segment of a response to lines 181
+  // and 182 goes on in the window stream that starts at byte 0, and its word across byte 32
+  // takes byte 32 from the next window. that byte alone is in the other case, with the bit
+  // set and then clear in every lane
+  task automatic exact_case_crossing();
+    bit [7:0] bytes [$];
+    bit [7:0] none [$];
+    int lengths [$];
+    int connection;
+    begin_directed();
+    for (int value = 1; value >= 0; value--) begin
+      set_exact(value ? 4'b1111 : 4'b0000);
+      for (int split = 1; split < 32; split++) begin
+        if (split % 8 == 0) begin
+          continue;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          connection = 1360 + lane;
+          template_bytes(181, 64, bytes);
+          bytes[32] ^= 8'h20;
+          lengths = {split, 64 - split};
+          send_response(connection, bytes, lengths, directed_result(connection, 181, bytes), 1'b0, none,
+                        $sformatf("exact_case_crossing EXACT_CASE %0d split %0d", value, split));
+        end
+        settle_responses(2000);
+      end
+    end
+    report_directed("exact_case_crossing");
+  endtask
+
+  // a COMPARE_CONTROL write to lane 1 while a segment of the two-line header name at lines 190
+  // and 191 is compared. the segment goes in lead cycles before the write's request, and the
+  // writes alternate between 1 and 0. a byte equal under both values must match and a byte
+  // unequal under both must mismatch, and the segment sent after the write response is
+  // compared under the new value. forms: every letter in the other case, exact, every letter
+  // and a byte with bit 0 flipped, only byte 0 in the other case, only byte 63. the leads run
+  // three cycles past those at which the write met a segment between its byte 0 and byte 63
+  // (11 to 17), and the run fails if it meets none
+  task automatic exact_case_write_in_segment();
+    bit [7:0] bytes [$];
+    bit [7:0] none [$];
+    int lengths [$];
+    int lane;
+    int connection;
+    bit [1:0] response;
+    bit completed;
+    bit unequal_both;
+    bit unequal_either;
+    bit [63:0] words [$];
+    int verdicts;
+    int result;
+    int passes [2];
+    int mismatches [2];
+    string pattern [2][5];
+    begin_directed();
+    lane = 1;
+    passes = '{default: 0};
+    mismatches = '{default: 0};
+    for (int lead = EXACT_LEAD_FIRST; lead <= EXACT_LEAD_LAST; lead++) begin
+      for (int form = 0; form < 5; form++) begin
+        for (int value = 1; value >= 0; value--) begin
+          if ((form == 1 || form == 2) && lead % 4 != 0) begin
+            continue;
+          end
+          connection = 1501 + 4 * form;
+          template_bytes(190, 64, bytes);
+          case (form)
+            0: flip_letters(bytes);
+            2: begin
+              flip_letters(bytes);
+              bytes[40] ^= 8'h01;
+            end
+            3: bytes[0] ^= 8'h20;
+            4: bytes[63] ^= 8'h20;
+            default: ;
+          endcase
+          unequal_both = 1'b0;
+          unequal_either = 1'b0;
+          foreach (bytes[index]) begin
+            bit [7:0] expected;
+            expected = model.store.data[190 + index / 32][index % 32];
+            if (!template_equal(1'b0, bytes[index], expected)) begin
+              unequal_either = 1'b1;
+              if (!template_equal(1'b1, bytes[index], expected)) begin
+                unequal_both = 1'b1;
+              end
+            end
+          end
+
+          // the request is driven 24 cycles after the aligned edge
+          axi_align();
+          model.control_write_sent(lane, 32'(value), 4'hF);
+          fork
+            begin
+              wait_cycles(22);
+              axi_write(lane_address(lane, LANE_COMPARE_CONTROL), 32'(value), 4'hF, 0, 0, 0, response, completed);
+            end
+            begin
+              wait_cycles(24 - lead);
+              send_direct(connection, bytes);
+            end
+          join
+          model.control_write_answered(lane, completed && response == RESPONSE_OKAY);
+          exact_set[lane] = value;
+          if (!completed || response !== RESPONSE_OKAY) begin
+            fail($sformatf("COMPARE_CONTROL write in a segment answered %0d", response));
+          end
+
+          // sent after the write response
+          template_bytes(190, 64, bytes);
+          flip_letters(bytes);
+          lengths = {64};
+          send_response(1521, bytes, lengths, (value == 1) ? RESULT_MISMATCH : RESULT_PASS, 1'b0, none,
+                        $sformatf("exact_case_write_in_segment segment after the write of %0d with lead %0d", value, lead));
+          settle_responses(2000);
+
+          words = seen_events[connection];
+          seen_events[connection].delete();
+          verdicts = 0;
+          result = -1;
+          foreach (words[index]) begin
+            if (words[index][63:61] == EVENT_VERDICT) begin
+              verdicts++;
+              result = int'(words[index][40:38]);
+              if (int'(words[index][37:22]) != 64) begin
+                fail($sformatf("exact_case_write_in_segment: verdict of length %0d", words[index][37:22]));
+              end
+            end
+          end
+          if (verdicts != 1 || (result != RESULT_PASS && result != RESULT_MISMATCH)
+              || (unequal_both && result != RESULT_MISMATCH) || (!unequal_either && result != RESULT_PASS)) begin
+            fail($sformatf("exact_case_write_in_segment write of %0d with lead %0d form %0d: %0d verdicts, result %0d",
+                           value, lead, form, verdicts, result));
+          end
+          if (form == 0) begin
+            if (result == RESULT_PASS) begin
+              passes[value]++;
+            end else begin
+              mismatches[value]++;
+            end
+          end
+          pattern[value][form] = {pattern[value][form], (result == RESULT_PASS) ? "P" : "M"};
+        end
+      end
+    end
+    for (int value = 1; value >= 0; value--) begin
+      for (int form = 0; form < 5; form++) begin
+        $display("exact_case_write_in_segment write of %0d, form %0d, leads %0d to %0d: %s (P pass, M mismatch)",
+                 value, form, EXACT_LEAD_FIRST, EXACT_LEAD_LAST, pattern[value][form]);
+      end
+      require(passes[value] > 0 && mismatches[value] > 0,
+              $sformatf("exact_case_write_in_segment write of %0d: no lead gave both outcomes", value));
+      require(pattern[value][3] != pattern[value][4],
+              $sformatf("exact_case_write_in_segment write of %0d: no write met a segment between its first and last byte",
+                        value));
+    end
+    report_directed("exact_case_write_in_segment");
+  endtask
+
+  // read-back in each lane while the others hold other values, reserved bits, partial strobes,
+  // the offsets one address bit away and the other unused offsets, and the counters, which
+  // hold this run's traffic
+  task automatic compare_control_registers();
+    bit [31:0] writes [$];
+    bit [31:0] reads [$];
+    bit [3:0] strobes [$];
+    bit [15:0] neighbours [$];
+    bit [15:0] watched [$];
+    bit [31:0] earlier [LANES][$];
+    bit [31:0] data;
+    bit [1:0] response;
+    bit completed;
+    bit value;
+    check_controls("COMPARE_CONTROL after reset");
+
+    // writes of 0, 1, 0xFFFFFFFF and 0xFFFFFFFE read 0, 1, 1 and 0
+    writes = {32'h0000_0000, 32'h0000_0001, 32'hFFFF_FFFF, 32'hFFFF_FFFE};
+    reads = {32'h0000_0000, 32'h0000_0001, 32'h0000_0001, 32'h0000_0000};
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        if (other != lane) begin
+          control_write(other, 32'((other + lane) % 2), 4'hF, RESPONSE_OKAY);
+        end
+      end
+      foreach (writes[index]) begin
+        control_write(lane, writes[index], 4'hF, RESPONSE_OKAY);
+        require(exact_set[lane] == reads[index][0], "bench: COMPARE_CONTROL read-back list");
+        check_controls($sformatf("COMPARE_CONTROL after a write of %08h to lane %0d", writes[index], lane));
+      end
+    end
+
+    // partial strobes, with bit 0 of the data the opposite of the register
+    strobes = {4'b0111, 4'b1110, 4'b0001, 4'b0000};
+    for (int lane = 0; lane < LANES; lane++) begin
+      value = lane % 2;
+      control_write(lane, 32'(value), 4'hF, RESPONSE_OKAY);
+      foreach (strobes[index]) begin
+        control_write(lane, value ? 32'hFFFF_FFFE : 32'hFFFF_FFFF, strobes[index], RESPONSE_SLVERR);
+        check_control(lane, $sformatf("COMPARE_CONTROL after a write with strobe %b", strobes[index]));
+      end
+    end
+
+    // offsets that differ from 0x01C in one address bit above bit 4, and the rest of the
+    // unused range, with bit 0 of the data the opposite of the register
+    neighbours = {16'h03C, 16'h05C, 16'h09C, 16'h11C, 16'h21C, 16'h41C, 16'h81C, 16'h028, 16'h02C, 16'h3FC, 16'hFFC};
+    for (int lane = 0; lane < LANES; lane++) begin
+      value = exact_set[lane];
+      foreach (neighbours[index]) begin
+        access_expect(1'b1, lane_address(lane, neighbours[index]), value ? 32'hFFFF_FFFE : 32'hFFFF_FFFF, RESPONSE_SLVERR);
+        access_expect(1'b0, lane_address(lane, neighbours[index]), 32'd0, RESPONSE_SLVERR);
+      end
+      check_control(lane, "COMPARE_CONTROL after writes to unused offsets");
+    end
+
+    // writes to 0x01C clear no counter, those that the model follows nor those it does not
+    watched = {LANE_WINDOW_WAIT, LANE_MAX_WINDOW_LATENCY, LANE_MAX_CONTEXT_LOOP};
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (watched[index]) begin
+        register_access(1'b0, lane_address(lane, watched[index]), 32'd0, 4'hF, response, data, completed);
+        earlier[lane].push_back(data);
+      end
+      require(earlier[lane][1] != 0, $sformatf("lane %0d MAX_WINDOW_LATENCY is 0 before the COMPARE_CONTROL writes", lane));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      control_write(lane, 32'hFFFF_FFFF, 4'hF, RESPONSE_OKAY);
+      control_write(lane, 32'h0000_0000, 4'hF, RESPONSE_OKAY);
+    end
+    set_exact(4'b0101);
+    check_counter_list();
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (watched[index]) begin
+        register_access(1'b0, lane_address(lane, watched[index]), 32'd0, 4'hF, response, data, completed);
+        require(data == earlier[lane][index], $sformatf("lane %0d counter at %03h went from %0d to %0d in writes to COMPARE_CONTROL",
+                                                     lane, watched[index], earlier[lane][index], data));
+      end
+    end
+  endtask
+
+  // a COMPARE_CONTROL write from the first cycle that the design takes requests after a
+  // core reset, the reset in mid-traffic with the bit set, and a reset at each cycle of a
+  // write. the loop dialog's lines become header names, and responses with letters in the
+  // other case go to each lane
+  task automatic compare_control_resets();
+    bit [1:0] response;
+    bit completed;
+    bit [7:0] bytes [$];
+    bit [7:0] none [$];
+    int lengths [$];
+    int refused;
+    int cycles;
+    int mismatches;
+    string pattern;
+    for (int line = 20; line < 24; line++) begin
+      model.store.flags[line][HEADER_NAME] = 1'b1;
+      load_lines.push_back(line);
+    end
+    load_listed();
+    keep_events = 1'b1;
+
+    // the bit set in every lane, and case differences mismatching
+    set_exact(4'b1111);
+    check_controls("COMPARE_CONTROL before the core reset");
+    default_policy();
+    field_max = 4;
+    pad_to_beats = 1'b1;
+    case_percent = 30;
+    mismatches = model.result_count[RESULT_MISMATCH];
+    start_loop_connections(0, 32, -1);
+    ingress_enabled = 1'b1;
+    wait_cycles(500);
+    require(model.result_count[RESULT_MISMATCH] > mismatches, "letters in the other case made no mismatch with EXACT_CASE set");
+
+    // core reset in mid-traffic; the first access after the clear reads the bit
+    assert_core_reset(8);
+    wait_clear();
+    first_control_access(1'b0, refused);
+    check_controls("COMPARE_CONTROL after a core reset in mid-traffic");
+    default_policy();
+    case_percent = 30;
+    mismatches = model.result_count[RESULT_MISMATCH];
+    start_loop_connections(0, 32, 3);
+    wait_drain(8000);
+    require(model.result_count[RESULT_MISMATCH] == mismatches, "a header-name line mismatched after the core reset");
+    directed_after_reset("after the core reset");
+
+    // lanes 1 and 3 set, a core reset in mid-traffic, and a write to lane 2 from the first
+    // cycle in which the design takes it
+    set_exact(4'b1010);
+    start_loop_connections(0, 32, -1);
+    wait_cycles(300);
+    assert_core_reset(8);
+    first_control_access(1'b1, refused);
+    $display("first COMPARE_CONTROL write taken after %0d refused, %0d cycles after rst_n release, %0d after the clear",
+             refused, cycle - core_release_cycle, cycle - core_release_cycle - last_clear_cycles);
+    require(refused > 0, "no COMPARE_CONTROL write was refused while the core was in reset or clearing");
+    check_controls("COMPARE_CONTROL after the first write");
+    directed_after_reset("after the first write");
+
+    // a core reset at each cycle of a write of 1 to lane 3; the first access after the clear reads 0
+    control_write(3, 32'd0, 4'hF, RESPONSE_OKAY);
+    cycles = int'(write_response_cycle - access_start_cycle);
+    pattern = "";
+    for (int offset = 0; offset <= cycles + 1; offset++) begin
+      axi_align();
+      model.control_write_sent(3, 32'd1, 4'hF);
+      fork
+        axi_write(lane_address(3, LANE_COMPARE_CONTROL), 32'd1, 4'hF, 0, 0, 0, response, completed);
+        begin
+          repeat (offset) begin
+            @(posedge clk);
+          end
+          assert_core_reset(8);
+        end
+      join
+      model.control_write_answered(3, completed && response == RESPONSE_OKAY);
+      require(completed && (response == RESPONSE_OKAY || response == RESPONSE_SLVERR),
+              $sformatf("COMPARE_CONTROL write with a core reset at cycle %0d answered %0d", offset, response));
+      pattern = {pattern, (response == RESPONSE_SLVERR) ? "S" : "O"};
+      wait_clear();
+      first_control_access(1'b0, refused);
+      check_control(3, $sformatf("COMPARE_CONTROL after a core reset at cycle %0d of a write", offset));
+    end
+    $display("COMPARE_CONTROL write taking %0d cycles, core reset at cycle 0 to %0d: %s (S SLVERR, O OKAY)",
+             cycles, cycles + 1, pattern);
+    require(pattern.len() > 0 && pattern[0] == "S", "a write with a core reset at its first cycle was not refused");
+    keep_events = 1'b0;
+  endtask
+
+  // after rst_n release: with write_access, writes of 1 to lane 2 back to back until one is
+  // taken, which counts the refused ones; otherwise STATUS is polled and a read of lane 0
+  // follows at once
+  task automatic first_control_access(bit write_access, output int refused);
+    bit [31:0] status;
+    bit [1:0] response;
+    bit completed;
+    int polls;
+    refused = 0;
+    if (write_access) begin
+      do begin
+        model.control_write_sent(2, 32'd1, 4'hF);
+        register_access(1'b1, lane_address(2, LANE_COMPARE_CONTROL), 32'd1, 4'hF, response, status, completed);
+        model.control_write_answered(2, completed && response == RESPONSE_OKAY);
+        if (completed && response == RESPONSE_SLVERR) begin
+          refused++;
+        end
+      end while (completed && response == RESPONSE_SLVERR && refused < 1000);
+      require(completed && response == RESPONSE_OKAY, "no COMPARE_CONTROL write was taken after the core reset");
+      exact_set[2] = 1'b1;
+      return;
+    end
+    polls = 0;
+    do begin
+      register_access(1'b0, ADDRESS_STATUS, 32'd0, 4'hF, response, status, completed);
+      polls++;
+    end while (status[0] && polls < 400);
+    if (status[0]) begin
+      fail("STATUS still shows the core in reset");
+    end
+    check_control(0, "first access after a core reset");
+  endtask
+
+  // one response a lane with every letter of the loop dialog's first template in the other case
+  task automatic directed_after_reset(string label);
+    bit [7:0] bytes [$];
+    bit [7:0] none [$];
+    int lengths [$];
+    begin_directed();
+    wait_drain(4000);
+    for (int connection = 40; connection < 44; connection++) begin
+      start_directed(connection, 10, 20);
+      template_bytes(20, 61, bytes);
+      flip_letters(bytes);
+      lengths = {29, 32};
+      send_response(connection, bytes, lengths, directed_result(connection, 20, bytes), 1'b0, none,
+                    $sformatf("%s: lane %0d with EXACT_CASE %0d", label, connection % LANES, exact_set[connection % LANES]));
+    end
+    settle_responses(4000);
+    report_directed(label);
   endtask

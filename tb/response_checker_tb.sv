@@ -35,6 +35,7 @@ module response_checker_tb;
   localparam bit [15:0] LANE_CAPTURES = 16'h010;
   localparam bit [15:0] LANE_EVENTS = 16'h014;
   localparam bit [15:0] LANE_WINDOW_WAIT = 16'h018;
+  localparam bit [15:0] LANE_COMPARE_CONTROL = 16'h01C;
   localparam bit [15:0] LANE_MAX_WINDOW_LATENCY = 16'h020;
   localparam bit [15:0] LANE_MAX_CONTEXT_LOOP = 16'h024;
   localparam bit [31:0] ID_VALUE = 32'h5052_4301;
@@ -49,6 +50,9 @@ module response_checker_tb;
   localparam int CONTEXT_LOOP_LIMIT = 6;
   localparam real GOAL_GBPS = 217.0;
   localparam int ALTERNATE_RESPONSES = 14;
+  localparam int HEADER_NAME = 50;
+  localparam int EXACT_LEAD_FIRST = 8;
+  localparam int EXACT_LEAD_LAST = 20;
 
   // ports
   logic clk;
@@ -243,6 +247,16 @@ module response_checker_tb;
   int too_long_percent;
   int empty_field_percent;
   int trailing_bytes;
+  int case_percent;
+  longint case_changes;
+  longint header_corruptions;
+
+  // event words of each connection, kept for the directed header-name phases
+  bit keep_events;
+  bit [63:0] seen_events [CONNECTIONS][$];
+
+  // COMPARE_CONTROL.EXACT_CASE of each lane by the writes that the interface says take effect
+  bit exact_set [LANES];
 
   // templates and steps waiting to be loaded
   int load_lines [$];
@@ -413,6 +427,9 @@ module response_checker_tb;
     message = model.check_event(word);
     if (message != "") begin
       fail(message);
+    end
+    if (keep_events) begin
+      seen_events[int'(word[60:50])].push_back(word);
     end
   endfunction
 
@@ -612,6 +629,18 @@ module response_checker_tb;
     return 8'(8'h61 + random_below(26));
   endfunction
 
+  function automatic bit ascii_letter(bit [7:0] value);
+    return (value >= 8'h41 && value <= 8'h5A) || (value >= 8'h61 && value <= 8'h7A);
+  endfunction
+
+  // equality of a received byte with a template byte, header_name being bit 50 of its line
+  function automatic bit template_equal(bit header_name, bit [7:0] value, bit [7:0] expected);
+    if (value == expected) begin
+      return 1'b1;
+    end
+    return header_name && ascii_letter(expected) && (value ^ expected) == 8'h20;
+  endfunction
+
   // walks the template from byte 0 of its line and answers it, with the policy's faults
   function automatic void build_response(int line, output bit [7:0] bytes [$], output int lengths [$]);
     int template_length;
@@ -708,7 +737,7 @@ module response_checker_tb;
         for (int count = 0; count < field_lengths[field_index]; count++) begin
           bit [7:0] value;
           value = field_byte();
-          if (value == expected) begin
+          if (template_equal(flags[HEADER_NAME], value, expected)) begin
             value = 8'h7E;
           end
           bytes.push_back(value);
@@ -718,7 +747,21 @@ module response_checker_tb;
       end else if (!flags[at_position]) begin
         bytes.push_back(8'(8'h20 + random_below(95)));
       end else if (offset == corrupt_at) begin
-        bytes.push_back(expected ^ 8'h20);
+        // a letter with bit 5 flipped still matches in a header-name line, so those lines flip bit 0
+        if (flags[HEADER_NAME]) begin
+          bytes.push_back(expected ^ 8'h01);
+          header_corruptions++;
+        end else begin
+          bytes.push_back(expected ^ 8'h20);
+        end
+      end else if (flags[HEADER_NAME] && ascii_letter(expected)) begin
+        // no random draw outside header-name lines, so the other runs keep their traffic
+        if (random_below(100) < case_percent) begin
+          bytes.push_back(expected ^ 8'h20);
+          case_changes++;
+        end else begin
+          bytes.push_back(expected);
+        end
       end else begin
         bytes.push_back(expected);
       end
@@ -1334,6 +1377,7 @@ module response_checker_tb;
     core_assert_cycle = cycle;
     clear_traffic();
     model.core_reset();
+    exact_set = '{default: 1'b0};
     start_registers_known = 1'b0;
     repeat (length) begin
       @(posedge clk);
@@ -1549,6 +1593,7 @@ module response_checker_tb;
     empty_field_percent = 0;
     trailing_bytes = 0;
     back_to_back_percent = 0;
+    case_percent = 0;
   endfunction
 
   `include "response_checker_runs.svh"
@@ -1623,6 +1668,10 @@ module response_checker_tb;
     start_registers_known = 1'b0;
     ingress_enabled = 1'b0;
     rotation = 0;
+    case_changes = 0;
+    header_corruptions = 0;
+    keep_events = 1'b0;
+    exact_set = '{default: 1'b0};
     for (int connection = 0; connection < CONNECTIONS; connection++) begin
       start_tx_cycle[connection] = 0;
       auto_respond[connection] = 1'b0;
