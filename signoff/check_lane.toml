@@ -36,11 +36,11 @@ what = "unread_input"
 names = ["tpl_flags[51]", "tpl_flags[52]", "tpl_flags[53]", "tpl_flags[54]", "tpl_flags[55]", "tpl_flags[56]", "tpl_flags[57]", "tpl_flags[58]", "tpl_flags[59]", "tpl_flags[60]", "tpl_flags[61]", "tpl_flags[62]", "tpl_flags[63]"]
 reason = "bits 63:51 of the template flags word are spare"
 
-# every lane register is a read-only counter; a write gets an error response
+# only bit 0 of the write data is stored, in COMPARE_CONTROL
 [[allow]]
 what = "unread_input"
-names = ["cfg_req_wdata"]
-reason = "the lane's registers are read-only, so write data is never stored"
+names = ["cfg_req_wdata[1]", "cfg_req_wdata[2]", "cfg_req_wdata[3]", "cfg_req_wdata[4]", "cfg_req_wdata[5]", "cfg_req_wdata[6]", "cfg_req_wdata[7]", "cfg_req_wdata[8]", "cfg_req_wdata[9]", "cfg_req_wdata[10]", "cfg_req_wdata[11]", "cfg_req_wdata[12]", "cfg_req_wdata[13]", "cfg_req_wdata[14]", "cfg_req_wdata[15]", "cfg_req_wdata[16]", "cfg_req_wdata[17]", "cfg_req_wdata[18]", "cfg_req_wdata[19]", "cfg_req_wdata[20]", "cfg_req_wdata[21]", "cfg_req_wdata[22]", "cfg_req_wdata[23]", "cfg_req_wdata[24]", "cfg_req_wdata[25]", "cfg_req_wdata[26]", "cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]", "cfg_req_wdata[30]", "cfg_req_wdata[31]"]
+reason = "bits 31:1 of COMPARE_CONTROL are reserved, and every other lane register is a read-only counter"
 
 [[mode]]
 name = "func"
