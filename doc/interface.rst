@@ -216,7 +216,8 @@ their order.
    * - 40:38
      - result: 0 pass, 1 mismatch, 2 field too long, 3 capture overflow
    * - 37:22
-     - response length in bytes
+     - response length: every received byte of the response up to and
+       including the end mark, captured or not, modulo 65,536
    * - 21:0
      - zero
 
@@ -340,8 +341,9 @@ lane and never changes a verdict.
 
 Every template starts at byte 0 of a line and runs over the following lines,
 wrapping from line 255 to line 0, to its end mark. A mask bit of 0 on a byte
-under a capture mark or the end mark is allowed. The two capture marks of a
-line must be at different positions.
+under a capture mark or the end mark is allowed. Under a capture mark the mask
+bit has no effect. Under the end mark without a capture mark the byte matches
+any value. The two capture marks of a line must be at different positions.
 
 .. list-table:: Step record, one per step
    :header-rows: 1
@@ -596,7 +598,8 @@ against either step.
    * - 0x010
      - ``CAPTURES``
      - RC
-     - fields captured, counting each piece
+     - fields captured, counting each piece that makes at least one
+       capture word
    * - 0x014
      - ``EVENTS``
      - RC
@@ -621,7 +624,7 @@ against either step.
      - RW
      - metal-only ECO design only, see below; unused in the other designs
 
-Offset 0x01C and offsets 0x028 to 0x3FC are unused in the frozen design and
+Offset 0x01C and offsets 0x028 to 0xFFC are unused in the frozen design and
 the header-name ECO design.
 
 Exact-case control (metal-only ECO)
@@ -657,7 +660,7 @@ reset (``rst_n``) clears the register, and the first access after the reset
 reads 0. A write to ``COMPARE_CONTROL`` clears no counter, and a write to a
 counter leaves ``COMPARE_CONTROL`` as it is. Every other lane offset keeps its
 response: the counters at 0x000 to 0x018, 0x020 and 0x024 are read-only and
-cleared by any write, and offsets 0x028 to 0x3FC answer SLVERR.
+cleared by any write, and offsets 0x028 to 0xFFC answer SLVERR.
 
 ``EXACT_CASE`` is applied to each byte compare as it is made. A new value is
 in force from the ``clk`` cycle in which the lane returns the write's
@@ -796,8 +799,8 @@ the top, which each partition delays by two more register stages before use.
    * - ``cfg_rsp_valid``, ``cfg_rsp_error``, ``cfg_rsp_rdata``
      - out
      - 1, 1, 32
-     - one response for every request, reads and writes alike; error for an
-       unused offset
+     - one response for every request, two cycles after it, reads and
+       writes alike; error for an unused offset
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 2, 2

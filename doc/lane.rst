@@ -325,9 +325,10 @@ and the search for its delimiter goes on.
 The ``CAPTURE_SLOTS`` slots are taken and freed in order. A field takes a
 slot when it opens. A field that was left open by the previous segment of its
 connection takes a slot at the start of the next segment, even when that
-segment brings no byte of it. A segment may take at most ``CAPTURE_SLOTS``
-slots. A field that opens after that sets "capture overflow" and is delimited
-without being captured, in this segment and in later ones. When a word needs
+segment brings no byte of it, unless the field is not captured (capture
+overflow). A segment may take at most ``CAPTURE_SLOTS`` slots. A field that
+opens after that sets "capture overflow" and is delimited without being
+captured, in this segment and in later ones. When a word needs
 more slots than are free, because earlier fields still wait for the event
 queue, the lane holds; this never changes a result.
 
@@ -348,8 +349,7 @@ Within a word of received data the order is: fields that closed, in byte
 order; the verdict; at a segment's end, the open field's partial piece, then
 the unexpected-data word with the segment's count of unexpected bytes. A
 verdict word carries the first error in byte order, or pass, and the
-response length, counting captured and consumed bytes up to and including
-the end mark. The same verdict enters the verdict queue for ``vrd_``.
+response length. The same verdict enters the verdict queue for ``vrd_``.
 
 ``ev_`` is a credit interface. ``ev_ready`` high in cycle *t* allows one
 word, which the lane sends with ``ev_valid`` high in cycle *t* + 2, after

@@ -330,10 +330,11 @@ queue.
 
 A field that is still open when its segment ends leaves its whole groups of
 four bytes as partial capture words (type 3). The one to three bytes left
-over stay in the context, and the next segment of the connection takes a
-slot for the field at its start and goes on with type 2 words whose part
-numbers continue. A slot is never held across segments, so capture overflow
-is given only when one segment holds more fields than slots, and no verdict
+over stay in the context. Unless the field is not captured (capture
+overflow), the next segment of the connection takes a slot for the field at
+its start and goes on with type 2 words whose part numbers continue. A slot
+is never held across segments, so capture overflow is given only when one
+segment holds more fields than slots, and no verdict
 depends on how connections interleave or on back-pressure. When a word needs
 more slots than are free, or the event queue has no room, the lane holds.
 

@@ -172,8 +172,8 @@ The engine's ``tx_`` port is connected to the top ports through buffers in
 the west region, with no register. The engine answers a start command only
 after its transmit request has transferred at the port, and a top register
 would let the answer come while the request still waited in the top.
-``tx_valid`` therefore follows the engine's reset, which acts two cycles
-after the top's.
+``tx_valid`` therefore follows the engine's reset, as given in the reset
+timing table.
 
 Register access
 ---------------
@@ -363,6 +363,9 @@ flag.
        from here
    * - *E* + 4
      - the partitions' deepest reset stage is active
+     -
+   * - *E* + 5
+     - ``tx_valid`` is low from here
      -
    * - *F*
      - first edge at which ``rst_n`` is sampled high

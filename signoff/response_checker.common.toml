@@ -47,7 +47,7 @@ scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_reset.u_axi_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous AXI reset input, taken by a two-stage synchronizer on clk, whose output alone resets the AXI slave"
+reason = "asynchronous AXI reset input, taken by a two-stage synchronizer on axi_clk, whose output alone resets the AXI slave"
 
 # bump sites, written by flow/response_checker/bumps.tcl into bump_sources.toml
 # in the top's results folder and copied here; a new outline or pitch needs
