@@ -266,10 +266,14 @@ Per-byte attributes are formed when a window is loaded into A or B. A window
 that starts at byte *b* of line *n* covers bytes *b* to 31 of line *n* and,
 when *b* is not zero, bytes 0 to *b* - 1 of line *n* + 1. The flags of line
 *n* + 1 came with the window itself. The flags of line *n* are those of the
-window before it, or, for the first window of a stream, the flags in the
-context. Each byte gets four attributes: compare mask, capture mark (either
-mark at its offset), end mark and header name. At a segment's end the flags of
-the line that holds the new position are written into the context.
+window before it, or, when A is loaded for a new segment, the flags in the
+context, which belong to the line that holds the template position. Those are
+the flags of line *n* only while the position lies in line *n*. Once it lies
+in line *n* + 1, every byte of line *n* in A has been compared, and those
+bytes get no attributes. Each byte gets four attributes: compare mask, capture
+mark (either mark at its offset), end mark and header name. At a segment's end
+the flags of the line that holds the new position are written into the
+context.
 
 Byte compare
 ------------

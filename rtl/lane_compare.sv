@@ -160,6 +160,14 @@ module lane_compare (
     end
   end
 
+  // the context holds the flags of the line under the position, which is A's first line only while
+  // the position lies in A's first part. past it, that part holds consumed bytes alone and takes no flags
+  logic        next_head_part;
+  logic [50:0] next_head_flags;
+
+  assign next_head_part  = (next_start_byte != 5'd0) & ({1'b0, next_offset} + {1'b0, next_start_byte} < 6'd32);
+  assign next_head_flags = next_head_part ? slot_flags[word_slot] : 51'd0;
+
   // window reads
   assign port_a_slot = segment_mode ? word_slot : slot;
   assign port_a_seq  = segment_mode ? next_window : window;
@@ -183,7 +191,7 @@ module lane_compare (
 
   assign derive_start      = segment_mode ? next_start_byte : start_byte;
   assign derive_start_copy = segment_mode ? next_start_copy : start_copy;
-  assign derive_a_head = segment_mode ? slot_flags[word_slot] : a_head_flags;
+  assign derive_a_head = segment_mode ? next_head_flags : a_head_flags;
   assign derive_b_head = segment_mode ? port_a_flags : a_tail_flags;
 
   lane_window u_window_a (
@@ -424,7 +432,7 @@ module lane_compare (
 
   always_ff @(posedge clk) begin
     if (segment_mode & word_take) begin
-      a_head_flags <= slot_flags[word_slot];
+      a_head_flags <= next_head_flags;
     end else if (advance & crossing & ~a_from_port) begin
       a_head_flags <= a_tail_flags;
     end
