@@ -333,9 +333,8 @@ lane and never changes a verdict.
    * - 49:44
      - end mark: bit 49 valid, bits 48:44 position of the template's last byte
    * - 50
-     - header name: in the ECO design the line's letters compare without
-       case (section *Case-insensitive header names (ECO)*). The frozen
-       design ignores this bit
+     - header name: the line's letters compare without regard to case
+       (section *Case-insensitive header names*)
    * - 63:51
      - spare, zero
 
@@ -365,15 +364,15 @@ any value. The two capture marks of a line must be at different positions.
    * - 63:36
      - payload of the next step's transmit request
 
-Case-insensitive header names (ECO)
------------------------------------
+Case-insensitive header names
+-----------------------------
 
-The ECO design, in which the check lane takes the late change, compares the
-template lines of header names without regard to the case of ASCII letters,
-so that a response may spell a header name such as ``Content-Length`` in
-either case. A line is a header-name line when bit 50 of its flags word is
-set, which is bit 18 of ``TPL_FLAGS_HI``. The frozen design ignores bit 50
-and compares every line exactly.
+The lanes compare the template lines of header names without regard to the
+case of ASCII letters, so that a response may spell a header name such as
+``Content-Length`` in either case. A line is a header-name line when bit 50
+of its flags word is set, which is bit 18 of ``TPL_FLAGS_HI``. Every other
+line compares exactly, and so does every line in a lane whose ``EXACT_CASE``
+is set (section *Exact-case control*).
 
 A received byte *r* equals a template byte *t* of a header-name line when
 *r* = *t*, or when *r* and *t* differ only in bit 5 and *t* is an ASCII
@@ -415,8 +414,7 @@ is equal closes the field as its delimiter.
 Everything else is as for any other line. A byte whose mask bit is 0 matches
 any value, and the end mark ends the response when its byte is consumed.
 Captured bytes are reported as received, in their own case. Event words,
-verdict results and counters are defined as in the frozen design, and a
-line whose bit 50 is 0 compares exactly as it does there.
+verdict results and counters keep their meaning.
 
 The flag applies to the bytes of its own line. A template may mix
 header-name lines and other lines, and each template byte is compared under
@@ -608,6 +606,10 @@ against either step.
      - ``WINDOW_WAIT``
      - RC
      - cycles in which the comparator waited for a template window
+   * - 0x01C
+     - ``COMPARE_CONTROL``
+     - RW
+     - exact-case control (section *Exact-case control*)
    * - 0x020
      - ``MAX_WINDOW_LATENCY``
      - RC
@@ -619,21 +621,14 @@ against either step.
      - most cycles from a segment's last word leaving the gearbox to its
        updated context being visible to a following segment, not counting
        cycles in which the lane is held by back-pressure
-   * - 0x01C
-     - ``COMPARE_CONTROL``
-     - RW
-     - metal-only ECO design only, see below; unused in the other designs
 
-Offset 0x01C and offsets 0x028 to 0xFFC are unused in the frozen design and
-the header-name ECO design.
+Offsets 0x028 to 0xFFC are unused.
 
-Exact-case control (metal-only ECO)
------------------------------------
+Exact-case control
+------------------
 
-The metal-only ECO design gives each lane one read-write register,
-``COMPARE_CONTROL`` at offset 0x01C, with which software can turn the
-header-name rule off in that lane. The rest of the design is the header-name
-ECO design.
+Each lane has one read-write register, ``COMPARE_CONTROL`` at offset 0x01C,
+with which software can turn the header-name rule off in that lane.
 
 .. list-table:: ``COMPARE_CONTROL``
    :header-rows: 1
@@ -645,9 +640,8 @@ ECO design.
    * - 0
      - ``EXACT_CASE``
      - 0
-     - 1: every template line compares exactly, as in the frozen design,
-       whatever its bit 50. 0: header-name lines compare without regard to
-       case, as in the header-name ECO design
+     - 1: every template line compares exactly, whatever its bit 50. 0:
+       header-name lines compare without regard to case
    * - 31:1
      - reserved
      - 0
@@ -658,9 +652,7 @@ and sets ``EXACT_CASE`` to bit 0 of the write data. A write with a partial
 strobe gets SLVERR and has no effect, as at every other address. The core
 reset (``rst_n``) clears the register, and the first access after the reset
 reads 0. A write to ``COMPARE_CONTROL`` clears no counter, and a write to a
-counter leaves ``COMPARE_CONTROL`` as it is. Every other lane offset keeps its
-response: the counters at 0x000 to 0x018, 0x020 and 0x024 are read-only and
-cleared by any write, and offsets 0x028 to 0xFFC answer SLVERR.
+counter leaves ``COMPARE_CONTROL`` as it is.
 
 ``EXACT_CASE`` is applied to each byte compare as it is made. A new value is
 in force from the ``clk`` cycle in which the lane returns the write's
@@ -702,10 +694,10 @@ Requests that meet
    * - an AXI access and ``rst_n``
      - see the reset table
    * - a write to ``COMPARE_CONTROL`` and a segment sent before its AXI
-       write response, being compared or waiting (metal-only ECO)
+       write response, being compared or waiting
      - bytes compared from the cycle of the lane's response on use the new
        value, earlier bytes the old one, so the segment takes either value
-       or both (section *Exact-case control (metal-only ECO)*)
+       or both (section *Exact-case control*)
    * - a write to ``COMPARE_CONTROL`` and a segment sent after its AXI write
        response
      - the new value
@@ -793,9 +785,9 @@ the top, which each partition delays by two more register stages before use.
      - in
      - 10, 32
      - word offset within the partition's block (byte offset bits 11:2)
-       and write data. In a lane with the metal-only ECO, ``cfg_req_wdata``
-       must hold its value in the cycle after ``cfg_req_valid``, since
-       ``COMPARE_CONTROL`` takes bit 0 in that cycle
+       and write data. ``cfg_req_wdata`` must hold its value in the cycle
+       after ``cfg_req_valid``, since ``COMPARE_CONTROL`` takes bit 0 in
+       that cycle
    * - ``cfg_rsp_valid``, ``cfg_rsp_error``, ``cfg_rsp_rdata``
      - out
      - 1, 1, 32
@@ -841,7 +833,9 @@ transmit port:
 The top places one register stage on the broadcast (``tpl_*``), on the
 ingress bus and on each lane's ``in_ready`` in the spine. Each lane's
 ``ev_`` ends in a queue of the top. The other partition ports cross the top
-without a register. ``tx_ready`` is the one partition input that is not
-registered inside its partition: it enables the script engine's transmit
-output register directly, because a registered ready would need a skid
-stage in front of the top port.
+without a register. Two partition inputs have no port register inside their
+partition. ``tx_ready`` enables the script engine's transmit output register
+directly, because a registered ready would need a skid stage in front of the
+top port. Bit 0 of a lane's ``cfg_req_wdata`` enters ``COMPARE_CONTROL``
+through the register's load select, in the cycle after the request, while
+the top still holds it.

@@ -23,7 +23,8 @@ reports verdicts, captured fields and unexpected data. The lane runs on
    * - ``lane_window``
      - per-byte template attributes from the flags of two lines
    * - ``lane_compare``
-     - template registers and the byte chain, one word per cycle
+     - template registers and the byte chain with its header-name fold, one
+       word per cycle
    * - ``lane_fields``
      - field tracking, first error and verdict (D), then capture slot
        writes, events and context write-back (E)
@@ -32,7 +33,7 @@ reports verdicts, captured fields and unexpected data. The lane runs on
    * - ``lane_events``
      - event and verdict queues and their output handshakes
    * - ``lane_registers``
-     - lane counters and the configuration port
+     - lane counters, ``COMPARE_CONTROL`` and the configuration port
 
 ``rst`` passes one register in ``check_lane`` and a second register in each
 unit before use, so it acts two cycles after it reaches the lane. The lane's
@@ -42,7 +43,9 @@ so windows for other lanes are ignored from the first cycle after reset,
 before the lane has seen a beat.
 
 Every input port enters a register before any logic, and every output port
-is driven by a register.
+is driven by a register. The one exception is bit 0 of ``cfg_req_wdata``,
+which enters ``EXACT_CASE`` through its load select in the cycle after a
+write request to offset 0x01C.
 
 Pipeline
 --------
@@ -267,9 +270,11 @@ that starts at byte *b* of line *n* covers bytes *b* to 31 of line *n* and,
 when *b* is not zero, bytes 0 to *b* - 1 of line *n* + 1. The flags of line
 *n* + 1 came with the window itself. The flags of line *n* are those of the
 window before it, or, for the first window of a stream, the flags in the
-context. Each byte gets four attributes: compare mask, capture mark (either
-mark at its offset), end mark and header name. At a segment's end the flags of
-the line that holds the new position are written into the context.
+context. Each byte gets three attributes: compare mask, capture mark (either
+mark at its offset) and end mark. The header-name flag is not expanded per
+byte, since the byte chain selects it from the line flags (section *Byte
+compare*). At a segment's end the flags of the line that holds the new
+position are written into the context.
 
 Byte compare
 ------------
@@ -281,7 +286,7 @@ template byte *j* no later than it (*j* ≤ *i*), in parallel. The state carried
 from byte to byte is a one-hot count of template bytes consumed so far in the
 word, and each step of the chain is one AND-OR per bit. A byte stays on the
 template byte (it is captured) when that byte carries a capture mark and the
-received byte differs from it. Otherwise it consumes the template byte.
+received byte is unequal to it. Otherwise it consumes the template byte.
 
 .. list-table:: Outcome of a received byte while the connection is ACTIVE
    :header-rows: 1
@@ -291,12 +296,12 @@ received byte differs from it. Otherwise it consumes the template byte.
      - Outcome
    * - no capture mark
      - any
-     - consumed; a mismatch when its mask bit is 1 and the bytes differ
+     - consumed; a mismatch when its mask bit is 1 and the bytes are unequal
    * - capture mark
      - equals the template byte
      - consumed as the delimiter; the field closes
    * - capture mark
-     - differs
+     - unequal to the template byte
      - captured into the field; the position stays
    * - end mark
      - any, when consumed
@@ -306,9 +311,15 @@ Bytes while the connection is IDLE, PENDING or DONE, and bytes after the end
 of a response in the same segment, are unexpected. The new position, the
 state and the per-byte outcomes are registered for D.
 
-The header-name attribute reaches the byte chain's template selects and has
-no use yet. Each byte compare is an 8-bit equality, so a case-insensitive
-compare adds one gate level in front of it.
+Two bytes are equal when all eight bits are equal, except in a header-name
+line, where a received letter may differ from its template byte in bit 5
+(*Interface of the response checker*, section *Case-insensitive header
+names*). Each received byte of the word register has its own letter test.
+The flag of template byte *k* is one of three line flags, those of A's head
+line, A's tail line and B's tail line, chosen with the same line split that
+chooses the byte's mask bit (``head_after[k]``, ``crossing_after[k]``).
+``EXACT_CASE`` clears the three line flags in front of that choice, so a lane
+with the bit set compares every byte exactly.
 
 Fields and capture slots
 ------------------------
@@ -487,10 +498,6 @@ lane, so a lane whose events are not taken stops taking beats. With one
 capture word and one verdict per 64-byte segment, a lane makes two words in
 eight cycles, and ``ev_`` takes one word a cycle while the top gives credit.
 
-The header-name attribute has no load until case-insensitive matching is
-added. Synthesis must keep its registers, or they are removed and the change
-has to add them.
-
 Timing structure
 ----------------
 
@@ -509,6 +516,9 @@ structures below keep long paths apart:
 * C's wait is formed from registers alone. Whether the word runs past the
   end of A is registered with the word, from one candidate for each count of
   bytes consumed, and whether A holds an end mark is registered with A.
+* The letter test reads only the word register, and each byte's header-name
+  flag is chosen from three line-flag registers beside the template select,
+  so the fold adds one gate level to the byte compare.
 * The byte chain carries only the one-hot count of template bytes consumed.
   A template byte that follows an end mark holds the chain, so no end flag
   is carried from byte to byte. The position, offset and crossing after the

@@ -121,10 +121,12 @@ Pipeline
 ========
 
 Every partition port is registered inside its partition, so a path between
-levels is a register, a top wire and a register. The one exception is
+levels is a register, a top wire and a register. One exception is
 ``tx_ready``, which enables the engine's transmit output register directly
 so that requests can transfer in consecutive cycles, and which is timed
-against its port budget. The top adds one register stage in the lower spine
+against its port budget. The other is bit 0 of a lane's ``cfg_req_wdata``,
+which enters ``COMPARE_CONTROL`` through its load select (section
+*Exact-case control*). The top adds one register stage in the lower spine
 on the ingress bus and on the template broadcast. The lanes' ``in_ready``
 enter a register in the spine, their event ports end at the top's event
 queues, and the other partition ports are wired straight through.
@@ -275,7 +277,8 @@ the section *Check lane*.
 The template memories are written from the engine's staging registers, so a
 line and its flags word are written in the same SRAM cycle. The flags word
 keeps its spare bits. Bit 50 marks the lines of a header name. It is stored,
-broadcast and kept in the context, and the lane as built does not use it.
+broadcast and kept in the context with the other flag bits, and the byte
+chain reads it (section *Case-insensitive header names*).
 
 The kit ships no simulation model for ``fakeram7_64x256``, so the testbench
 has its own, whose read data is unknown after a cycle without chip enable as
@@ -343,22 +346,19 @@ also its field number, part and byte count. Each word can therefore be read
 alone, and the merge interleaves the four lanes one word at a time. Words of
 one lane leave in the order of the events that made them.
 
-Case-insensitive header names (ECO)
-===================================
+Case-insensitive header names
+=============================
 
-The late change adds case-insensitive matching for the template lines of
-header names. Such a line is marked by bit 50 of its flags word, the
-header-name flag, which the frozen design already stores, broadcasts and
-keeps in the context without using it. The change enters the check lane as
-an ECO on its frozen layout, and all four lane instances take it. The script
-engine, the top and every partition port stay as frozen, because the flag
-already reaches every lane on ``tpl_flags``. The rule as seen at the ports
-is given in *Interface of the response checker*, section *Case-insensitive
-header names (ECO)*, and the steps of the change in *Header-name ECO*.
+The lanes compare the template lines of header names without regard to the
+case of letters. Such a line is marked by bit 50 of its flags word, the
+header-name flag, which the engine stores and broadcasts with the rest of the
+flags word and the lane keeps in the context. The flag reaches every lane on
+``tpl_flags``, so the fold lies in the lane alone. The rule as seen at the
+ports is given in *Interface of the response checker*, section
+*Case-insensitive header names*.
 
-Only the byte chain's equality changes. The frozen chain compares received
-byte *i* with template byte *k* of the word as an 8-bit equality. In the ECO
-design bits 7:6 and 4:0 must still be equal, and bit 5 must be equal unless
+Only the byte chain's equality takes the flag. Received byte *i* and template
+byte *k* of the word must be equal in bits 7:6 and 4:0, and in bit 5 unless
 the template byte's line carries the header-name flag and the received byte
 is a letter. Two bytes that differ only in bit 5 are both letters or both
 not, and the letter test is therefore made on the received byte, which comes
@@ -371,54 +371,42 @@ Each template byte is compared under the flag of its own line. The template
 bytes of one word lie in at most two lines, the line of the template position
 and the next one. The comparator holds the flags of every line under its
 windows A and B, and the first window of a stream takes the flags of the line
-before it from the context, as the compare mask does. Every byte therefore
-finds its own line's flag where it finds its mask bit.
+before it from the context, as the compare mask does. Each byte's flag is
+selected with the same line split as its mask bit, so every byte finds its
+own line's flag where it finds its mask bit.
 
 The compare mask, the capture and end marks, the captured bytes, the events,
-the counters and the verdict results keep their meaning, and a line without
-the flag compares exactly as in the frozen design. No register stage is
-added. The equality stays between the comparator's registers and its output
-registers, so the latencies, the throughput and the context loop are those
-of the frozen design.
+the counters and the verdict results keep their meaning. The fold has no
+register stage. The equality stays between the comparator's registers and
+its output registers, so the fold adds one gate level to the byte-compare
+paths and changes no latency, throughput or context loop.
 
-Exact-case control (metal-only ECO)
-===================================
+Exact-case control
+==================
 
-The second late change lets software turn the header-name rule off per lane,
-for a test profile that needs exact case or a lane whose fold misbehaves.
-Each lane gains ``COMPARE_CONTROL.EXACT_CASE`` at offset 0x01C, defined in
-*Interface of the response checker*, section *Exact-case control (metal-only
-ECO)*. The change is made on the routed lane of the header-name ECO with its
-base layers taken as final, from the spare cells that the frozen lane already
-holds, and only metal and via layers change. The steps are given in
-*Metal-only ECO*.
+Software can turn the header-name rule off per lane, for a test profile that
+needs exact case or a lane whose fold misbehaves. Each lane has
+``COMPARE_CONTROL.EXACT_CASE`` at offset 0x01C, defined in *Interface of the
+response checker*, section *Exact-case control*.
 
-The register sits in the lane's register unit. A write to offset 7 of the
-request registers loads it from bit 0 of the write data, taken straight from
-the ``cfg_req_wdata`` port in the cycle after the request. The configuration
-bus holds ``cfg_req_wdata`` from a request until that request's response, so
-the bit has two cycles from the bus register to the lane's register, and the
-top's constraints give it a two-cycle setup path. A port register of its
-own, like the request's valid, write and address bits, could only be a spare
-flip-flop 92 um from the pin, and the top's frozen route to lane 1 arrived
-too late for it (*Metal-only ECO*, section *Timing*). The register unit's own
-reset stage clears the register. A read of offset 7 returns it in
-bit 0, and the response to offset 7 is OKAY. The offset decode of the
-counters is unchanged, so a write to offset 7 clears no counter.
+The register sits in the lane's register unit. A write to word offset 7
+loads it from bit 0 of the write data, taken straight from the
+``cfg_req_wdata`` port in the cycle after the request, while the
+configuration bus still holds it (section *Top level*, *AXI-to-core
+handshake*). The path from the bus's write-data register to ``EXACT_CASE``
+is timed in one cycle. The register unit's own reset stage clears the
+register. A read of offset 7 returns it in bit 0, and the response to offset
+7 is OKAY. The offset decode of the counters leaves out offset 7, so a write
+to it clears no counter.
 
 The bit acts on the three line flags that the fold reads (the position's
 line, the line after it in A, and B's line). With the bit set, each of them
 reads 0 in the fold, every template byte's header-name flag is 0, and the
 equality is exact. The line flags themselves, the context and the letter test
-are unchanged. The register's output reaches the compare gates through an
-inverter, an OR gate, the flag buffer and the fold's flag select, beside the
-line-flag registers' own path, and no stage is added. A new value therefore acts on
-the byte compares from the cycle after the register is written, which is the
-cycle in which the lane returns the write's response.
-
-The register is a spare flip-flop outside the scan chains. In shift and
-capture modes it follows its functional next state, so a pattern finds it at
-a value that only a simulation of the load predicts. The cost to test is given in *Metal-only ECO*, section *Scan*.
+are unchanged. The bit gates the line flags in front of the fold's flag
+select, without a register stage. A new value therefore acts on the byte
+compares from the cycle after the register is written, which is the cycle in
+which the lane returns the write's response.
 
 Counters
 ========
@@ -799,12 +787,11 @@ Utilization and threshold voltages
 ----------------------------------
 
 The partitions start at 54% utilization for the lane and 52% for the engine.
-The lane keeps room for the spare-cell groups beside the byte chain that the
-late header-name change will use, and the engine keeps room around its seven
-macros and for the 323-wire broadcast that leaves its spine edge. The
-partition outlines follow from the measured cell and memory areas at these
-utilizations, the top outline follows from the partition outlines, and all
-are fixed at RTL freeze.
+The lane keeps room for the spare-cell groups beside the byte chain, and the
+engine keeps room around its seven macros and for the 323-wire broadcast
+that leaves its spine edge. The partition outlines follow from the measured
+cell and memory areas at these utilizations, the top outline follows from
+the partition outlines, and all are fixed at RTL freeze.
 
 A partition's core is its standard-cell area, grown by the scan flip-flops
 that replace the plain ones, plus its memories and taps, divided by the
@@ -818,8 +805,8 @@ the first floorplan*).
 
 SLVT cells are at most 35% of the cells of every level, and LVT is
 unrestricted. SLVT cells are used only where timing needs them. The byte
-chain's compare paths keep setup slack for one more gate level, so that the
-late change does not push the share up.
+chain's compare paths keep setup slack for the fold's gate level, so that
+the fold does not push the share up.
 
 Floorplan overview
 ==================

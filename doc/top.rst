@@ -300,6 +300,11 @@ top counter has *R* = *A* + 3 and *B* = *A* + 4, so ``s_axi_rvalid`` rises at
 the third ``axi_clk`` edge after the one at which the read address
 transferred.
 
+The write data on ``cfg_req_wdata`` is loaded only at *A* + 1 and is not
+loaded again until the access has ended, so it holds in the cycle after
+``cfg_req_valid``. Each lane takes bit 0 for ``COMPARE_CONTROL`` in that
+cycle. ``make wdata-hold-proof`` proves the hold on ``top_config_bus``.
+
 The outcome under reset depends only on the edge at which the reset reaches
 the handshake:
 
