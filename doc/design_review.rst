@@ -15,14 +15,16 @@ response checker* and *Port budgets* as they stand. The last column names
 the testbench run, or the sign-off or floorplan check or layout run, that
 covers the case. ER-1 to ER-8 came from the review of the header-name ECO's
 plan (*Header-name ECO*), by a reviewer who had only the requirements and
-that plan; the runs that cover them are in the ECO's bench patch
-(``eco/bench.patch``), as phases of its ``captures`` run. MR-1 to MR-9 came
-from the review of the metal-only ECO's plan (*Metal-only ECO*), by a
-reviewer who had the requirements, the interface and that plan. The reviewer
-applied the plan's connections to the routed lane and timed it with wiring
-estimated from placement, which read 17 ps to 28 ps below the sign-off
-figures on the flag paths. MR-10 came from the top's sign-off run of the
-changed lane.
+that plan; the runs that cover them are phases of ``captures``
+(*Verification of the response checker*, *Header names and exact case*).
+MR-1 to MR-9 came from the review of the metal-only ECO's plan (*Metal-only
+ECO*), by a reviewer who had the requirements, the interface and that plan.
+The reviewer applied the plan's connections to the routed lane and timed it
+with wiring estimated from placement, which read 17 ps to 28 ps below the
+sign-off figures on the flag paths. MR-10 came from the top's sign-off run
+of the changed lane. Both changes are now part of the lane's RTL, which is
+laid out in one run, and the last column of the ER and MR rows names what
+covers each case in that lane.
 
 .. list-table::
    :header-rows: 1
@@ -291,15 +293,17 @@ changed lane.
      - major
      - The ECO's layout stage reports setup at SS and hold at FF on the
        changed registers after routing, and repairs them on the routed
-       database before the sign-off run.
-     - the ECO's routed timing report and ``check_lane_eco`` sign-off
+       database before the sign-off run. The lane laid out from its RTL is
+       timed and repaired whole.
+     - sign-off timing of ``check_lane``
    * - ER-2
      - New cells have no starting place, so legalization would pull them to
        the lane's origin and give all 36 byte equalities long wires.
      - major
      - Each new cell starts at the centroid of the pins it connects to, and
-       the distance each one moved is reported.
-     - the ECO's layout stage report
+       the distance each one moved is reported. The lane laid out from its
+       RTL places the fold with every other cell.
+     - the lane's placement and sign-off timing of ``check_lane``
    * - ER-3
      - The pairs of the interface's table all have bits 7:6 at 01, so a
        letter test that ignored bit 6 would pass every listed run, while
@@ -332,21 +336,22 @@ changed lane.
      - Those runs are tied to the faults that they must catch: a letter test
        ignoring bit 6 or 7, a widened letter range, a fold without the flag.
      - ``captures``, its symbols, masked and unflagged phases, and the
-       mutant runs of the ECO's sign-off
+       mutant runs of ``check_lane``'s sign-off
    * - ER-7
      - The size of the change was to be read from two full syntheses, which
        differ in many cells that the edit does not touch.
      - minor
      - The ECO's size is counted on the database by its layout stage: cells
        added, removed, resized and moved, and nets rerouted.
-     - the ECO's layout stage report and the ``frozen`` check
+     - the ``frozen`` check of ``check_lane_eco`` at commit f5c9e9a; a lane
+       laid out in one run has no ECO size
    * - ER-8
      - The ECO's utilization target named the project's bound, which the
        frozen lane then missed at 62.3%.
      - minor
      - The frozen lane now ends at 58.6% (``scan-hold-1``); the ECO's target
        is the same bound.
-     - the own utilization check on the ECO lane
+     - the project's utilization check on the lane
    * - MR-1
      - The plan's register sent its output and its inverter 80 um to group 1
        and 36 um to group 0. With 15.6 fF and 250 ps of slew on the
@@ -356,7 +361,7 @@ changed lane.
      - ``EXACT_CASE`` and its inverter sit in group 2 beside the flag gates,
        and group 1 takes its value through a buffer. The path keeps
        +67.1 ps (``metal-eco-2``).
-     - layout stage and sign-off timing of ``check_lane_metal_eco``
+     - sign-off timing of ``check_lane``
    * - MR-2
      - An OR2 after each flag buffer drives the buffer's loads and costs 53 ps
        to 64 ps, and the next flag's path fell to -30.1 ps (estimated).
@@ -364,7 +369,7 @@ changed lane.
      - The gates stand between the flag registers and their buffers, in group
        2 beside the registers, and drive one input each. The next flag's
        path keeps +16.1 ps (``metal-eco-2``).
-     - layout stage and sign-off timing of ``check_lane_metal_eco``
+     - sign-off timing of ``check_lane``
    * - MR-3
      - The offset-7 decode taps the OR3 and AND4 of ``known``, which lie on
        the read path of ``cfg_rsp_rdata[0]``. With the long wire and the AO21
@@ -374,7 +379,7 @@ changed lane.
        +35.2 ps after routing (``metal-eco-2``). A decode registered at the
        port, which loads no net of the read path, missed the port budget by
        72.1 ps (``metal-eco-trial-port-decode``), so the taps stay.
-     - layout stage and sign-off timing of ``check_lane_metal_eco``
+     - sign-off timing of ``check_lane``
    * - MR-4
      - The reset register's output, with seven loads, reached 336 ps of slew
        with the wire to group 1 (estimated), against the 320 ps limit.
@@ -382,7 +387,7 @@ changed lane.
      - After routing the lane's worst slew is 292 ps, at that tap. The true
        reset from the frozen inverter ``net1649``, inverted again in group
        1, moved the worst to 288 ps on another tap, and was not kept.
-     - sign-off slew check of ``check_lane_metal_eco``
+     - sign-off slew check of ``check_lane``
    * - MR-5
      - The plan said that two capture cycles could load the bit. The
        write-data register is outside the chains too, so setting the bit to
@@ -390,8 +395,10 @@ changed lane.
      - minor
      - *Metal-only ECO*, section *Scan*, states the depths. Since MR-10 the
        write-data register is gone, and either value takes two. No pattern
-       generation was run.
-     - none, listed as open
+       generation was run. In the lane laid out from its RTL,
+       ``EXACT_CASE`` is a scan flip-flop like every other register.
+     - the lane's scan insertion, which swaps in a scan flip-flop for every
+       flip-flop
    * - MR-6
      - ``cfg_req_wdata[0]`` has no port buffer, so the pin carries the 92 um
        wire, about 16 fF against 1 fF, and the top's drivers were timed with
@@ -399,28 +406,30 @@ changed lane.
      - minor
      - The pin's load is stated, and the top's and the flat timing use the
        changed lane's views.
-     - sign-off of ``response_checker_metal_eco`` and flat timing
+     - sign-off of ``response_checker`` on the lane's views, and flat timing
    * - MR-7
      - The interface left open the outcome for a segment sent before the
        AXI write response whose compare starts after the change.
      - minor
      - The section and *Requests that meet* state it: either value, or split
        at the cycle of the change.
-     - the bench's run of a write during traffic
+     - ``captures``, its exact-case write during a segment
    * - MR-8
      - The goal of 50 rerouted nets rested on the neighbour rate of short
        nets.
      - minor
      - The layout stage holds every other net's wires, so the goal is the
        nets whose pins change: 40, and 39 since MR-10.
-     - sign-off ``frozen`` figures of ``check_lane_metal_eco``
+     - sign-off ``frozen`` figures of ``check_lane_metal_eco`` at commit
+       f5c9e9a; a lane laid out in one run has no rerouted-net goal
    * - MR-9
      - The plan called the spare flip-flops LVT and said a reset of three
        cycles clears the bit; the sign-off configuration's entry for unread
        write data named the whole bus.
      - minor
      - The text is corrected, and the entry names bits 31:1.
-     - sign-off ``design`` and netlist items of ``check_lane_metal_eco``
+     - sign-off ``design`` and netlist items of ``check_lane``, whose entry
+       names bits 31:1
    * - MR-10
      - Found at the top's sign-off (``metal-eco-signoff-1``), not in the
        review: the write-data register 92 um from the pin asks 150.5 ps of
@@ -431,8 +440,8 @@ changed lane.
      - major
      - The register is gone: bit 0 goes from the pin through an inverter to
        the mux of ``EXACT_CASE`` in the cycle after the request. The top
-       holds ``cfg_req_wdata`` from a request to its response, and its
-       constraints give the pins a two-cycle setup path.
+       holds ``cfg_req_wdata`` from a request to its response. With the
+       lane laid out from its RTL, the top times the pins in one cycle.
      - the formal proof that the bus holds the write data in the cycle
        after each lane request (``make wdata-hold-proof``), and sign-off
-       timing of ``response_checker_metal_eco``
+       timing of ``response_checker``

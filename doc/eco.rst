@@ -1,10 +1,17 @@
 Header-name ECO
 ===============
 
+The flow of this chapter ran at commit f5c9e9a. The lane's RTL now carries
+the header-name rule, and the lane is laid out with it in one run from that
+RTL. The patches in ``eco/``, the flow ``flow/check_lane_eco``,
+``tools/eco.mk`` and the sign-off configurations ``check_lane_eco`` and
+``response_checker_eco`` stay in the tree, outside the build and CI. The
+chapter keeps the method and its figures as they were at that commit.
+
 The header-name ECO makes the check lane compare the template lines of header
 names without regard to the case of ASCII letters. A line is a header-name
 line when bit 50 of its flags word is set. The rule is given in *Interface of
-the response checker*, section *Case-insensitive header names (ECO)*, and the
+the response checker*, section *Case-insensitive header names*, and the
 design in the specification's section of the same name.
 
 The ECO changes the byte equality of the template comparator

@@ -136,7 +136,7 @@ Scan
 The block has twelve scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``,
 stitched in the layout, with ``scan_en`` high for the whole of a shift.
 
-.. list-table:: Scan chains of the frozen design
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - Chains
@@ -159,7 +159,9 @@ A full load takes 6,396 shift cycles, 64.0 us at 100 MHz. Every stage drives
 its next stage from its inverted output, so a chain of odd length inverts
 its data. The chain lengths are those of the routed databases of commit
 5873636, on which the project's shift check passed for all twelve chains
-(*Verification of the response checker*, *Scan shift check*).
+(*Verification of the response checker*, *Scan shift check*). That lane did
+not yet hold ``COMPARE_CONTROL``, and the lane's new layout sets its chain
+lengths again.
 
 Eight instances
 ~~~~~~~~~~~~~~~
@@ -215,47 +217,33 @@ SPEF serves both corners. Each Liberty view is written in a session with its
 corner alone, from the level's SDC without its driving cell, so that the
 fast view carries the fast clock-to-output.
 
-``make handoff``, run after ``make signoff`` in the same tree, builds both
-designs to GDS and gathers their views, one folder a design and in it one a
-level:
+``make handoff``, run after ``make signoff`` in the same tree, gathers the
+views of the three levels in ``build/handoff``, one folder a level, with the
+port budgets and the flat timing beside them:
 
 .. list-table:: ``build/handoff``
    :header-rows: 1
 
    * - Folder
      - Contents
-   * - ``frozen/LEVEL``, ``eco/LEVEL``
-     - for ``check_lane``, ``script_engine`` and ``response_checker``:
-       ``LEVEL.odb`` (routed database), ``LEVEL.gds``, ``LEVEL.v`` (routed
+   * - ``check_lane``, ``script_engine``, ``response_checker``
+     - ``LEVEL.odb`` (routed database), ``LEVEL.gds``, ``LEVEL.v`` (routed
        netlist with scan), ``LEVEL.spef``, ``LEVEL.lef``,
        ``LEVEL_slow.lib`` and ``LEVEL_fast.lib`` (the partitions also
        ``LEVEL_typical.lib``), ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``
-   * - ``frozen/budgets``, ``eco/budgets``
+   * - ``budgets``
      - each partition's port budgets by mode
        (``LEVEL_MODE_budgets.sdc``): its clocks and every port's input or
        output delay, load and driving cell, resolved to numbers on its
        routed netlist by ``scripts/port_budgets.tcl``
-   * - ``frozen/flat``, ``eco/flat``
+   * - ``flat``
      - flat timing in both modes at SS and FF (*Flat timing*), on the
        sign-off runs' netlists and parasitics: ``summary.txt`` and, for each
        session, the worst paths and every violation
 
-The late change (*Header-name ECO*) changes the lane alone. The ECO design
-is the changed lane (the ECO stage on the frozen routed lane), the frozen
-engine, and the frozen top's database, netlist and SPEF with its GDS merged
-again with the changed lane and its LEF and Liberty written again over the
-changed lane's views. The changed lane's LEF equals the frozen one, and its
-outline, pins, pin order and macro placement are kept, so the chip's
-floorplan and budgets do not change. The merged GDS, the lane's database,
-netlist, SPEF and timing views, and the top's timing views are new.
-
-The second late change (*Metal-only ECO*) is gathered the same way in
-``metal_eco/``, with its own ``budgets`` and ``flat`` folders. Its lane
-changes only metal and via layers. Each lane takes bit 0 of
-``cfg_req_wdata`` in the cycle after its request, so the top's folder also
-holds ``response_checker_metal_eco.sdc``, the two-cycle setup path to the
-lanes' ``cfg_req_wdata[0]`` pins, which goes with the top's functional
-constraints.
+The top's two SDC files hold all of its constraints. The top times the
+paths to the lanes' ``cfg_req_wdata[0]`` pins in one cycle like every other
+path, so the chip takes no exception with these views.
 
 .. list-table:: What the views rest on
    :header-rows: 1
@@ -270,9 +258,8 @@ constraints.
        timing confirms
    * - flat timing
      - every level's routed netlist and the sign-off runs' extracted
-       parasitics, in ``build/flat/reports`` and, with the changed lane, in
-       ``build/flat_eco/reports`` after ``make signoff``, and run again by
-       ``make handoff`` into ``build/handoff/*/flat``
+       parasitics, in ``build/flat/reports`` after ``make signoff``, and run
+       again by ``make handoff`` into ``build/handoff/flat``
    * - port budgets
      - the partitions' SDC as written, resolved on the routed netlist; the
        budgets themselves are derived in *Port budgets*
@@ -299,27 +286,22 @@ shows each of these on a bad input.
    * - Mode, corner
      - Setup slack
      - Hold slack
-     - With the changed lane: setup, hold
      - Verdict
    * - func, SS
      - +19.2 ps
      - +17.7 ps
-     - +19.2 ps, +17.7 ps
      - pass
    * - func, FF
      - +222.2 ps
      - +7.9 ps
-     - +222.2 ps, +7.9 ps
      - pass
    * - shift, SS
      - +548.4 ps
      - +17.7 ps
-     - +548.4 ps, +17.7 ps
      - pass
    * - shift, FF
      - +796.9 ps
      - +7.9 ps
-     - +796.9 ps, +7.9 ps
      - pass
 
 No path misses, and no endpoint is unconstrained. The worst setup path in
@@ -330,6 +312,9 @@ the worst register-to-register path is inside each lane, at +50.4 ps. In
 shift mode the reset synchronizers' inputs are the worst setup paths
 (+548.4 ps). The worst hold paths are scan links inside the lanes: +17.7 ps
 at SS and +7.9 ps at FF, as in the lane's own sign-off run.
+
+These figures are of the lane without the header-name fold and
+``COMPARE_CONTROL``. No flat timing of the lane's new layout is recorded yet.
 
 Open points
 -----------
@@ -348,26 +333,19 @@ Open points
    * - Power per instance, and for eight
      - measured on each level's own workload at TT (see *Eight instances*)
    * - Hand-off views
-     - ``make handoff`` built both designs' views in the tree of the release
-       run (``handoff-2``, commit 2f5b310); the partitions' LEF and
-       Liberty and every level's DEF equal what sign-off judged, and the
-       GDS differ only in their dates; the top's own LEF and Liberty are
-       not read by sign-off. In the tree of release 1.1
-       (``release-1-1``, commit f5c9e9a) it built the three designs'
-       views, and the metal-only lane's GDS, LEF and Liberty equal what its
-       sign-off judged
+     - no hand-off of the lane's new layout is recorded yet. In the release
+       runs (``handoff-2``, commit 2f5b310, and ``release-1-1``, commit
+       f5c9e9a) the partitions' LEF and Liberty and every level's DEF
+       equalled what sign-off judged, and the GDS differed only in their
+       dates; the top's own LEF and Liberty are not read by sign-off
    * - Scan chain lengths and shift time
      - see *Scan*
-   * - Sign-off of the late change
-     - SIGNOFF PASS at both levels under the release bars (``release-1``);
-       the changed lane's LEF equals the frozen one, so outline, pins and
-       budgets do not change
-   * - Sign-off of the metal-only change
-     - SIGNOFF PASS at both levels under the release bars
-       (``release-1-1``); the top's functional mode adds
-       ``response_checker_metal_eco.sdc``, a two-cycle setup path to the
-       lanes' ``cfg_req_wdata[0]`` pins, which the chip's constraints must
-       take with this design's views
+   * - Sign-off of the lane with the header-name rule and
+       ``COMPARE_CONTROL``
+     - the lane's new layout and the top with it are still to be signed
+       off. Laid out as ECOs at commit f5c9e9a, both changes gave SIGNOFF
+       PASS at both levels under the release bars (``release-1-1``;
+       *Header-name ECO*, *Metal-only ECO*)
    * - DRC coverage
      - the sign-off command's deck runs on a fifth of each die's windows,
        drawn at random; the chip's own full-die DRC of the merged GDS is

@@ -1,11 +1,22 @@
 Metal-only ECO
 ==============
 
+The flow of this chapter ran at commit f5c9e9a. The lane's RTL now carries
+``COMPARE_CONTROL``, and the lane is laid out with it in one run from that
+RTL. The patches in ``eco/metal/``, the flow ``flow/check_lane_metal_eco``,
+``tools/metal_eco.mk``, the sign-off configurations ``check_lane_metal_eco``
+and ``response_checker_metal_eco`` and the constraints
+``constraints/response_checker_metal_eco.sdc`` and
+``constraints/response_checker_metal_eco_flat.sdc`` stay in the tree,
+outside the build and CI. The top of the one design times the lanes'
+``cfg_req_wdata[0]`` pins in one cycle and reads neither constraint file.
+The chapter keeps the method and its figures as they were at that commit.
+
 The metal-only ECO gives each check lane the register ``COMPARE_CONTROL``
 at offset 0x01C, whose bit ``EXACT_CASE`` turns the header-name fold off in
 that lane. The register and its effect are defined in *Interface of the
-response checker*, section *Exact-case control (metal-only ECO)*, and in the
-specification's section of the same name. The change is built on the routed
+response checker*, section *Exact-case control*, and in the specification's
+section of the same name. The change is built on the routed
 lane of the header-name ECO, whose base layers are taken as final. It uses
 only the spare cells that the frozen lane placed for a late change, and only
 metal and via layers change. The script engine, the top's layout and the
@@ -503,7 +514,8 @@ sign-off command's random draw of mutants fell outside the change.
    * - the lane's reset in mid-traffic with the bit set
      - the bit reads 0 after the reset, and flagged lines fold again
    * - a write while a segment of a flagged line is compared
-     - the outcome of section *Exact-case control (metal-only ECO)*
+     - the outcome of *Interface of the response checker*, section
+       *Exact-case control*
    * - unused offsets, reads and writes
      - SLVERR, as before
    * - counters cleared by a write, and not by a write to 0x01C

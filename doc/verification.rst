@@ -140,6 +140,9 @@ event word in either step.
    * - rewriting a line or step in use
      - rewritten with the same contents only, so either order gives the same
        result
+   * - a write to ``COMPARE_CONTROL`` while a segment is compared
+     - runs the segment once for each byte at which the new value could take
+       over, and accepts any of those outcomes
 
 Runs
 ----
@@ -156,7 +159,8 @@ Runs
      - Starts all 2,048 connections, then runs a three-step dialog on each
        at full rate, with lanes in rotation and a connection switch on most
        segments. Responses are 64 and 96 bytes with capture fields, and 2%
-       carry a wrong byte.
+       carry a wrong byte. Four of the seven template lines are header
+       names, and a quarter of their letters are sent in the other case.
      - DR-1, DR-5
      - every word and register matches; at least 217.0 Gb/s over the
        window; lanes' largest window latency at most 12 and context loop at
@@ -205,10 +209,12 @@ Runs
        reached after a field of 0 to 7 bytes; capture marks at bytes 1 to
        31 of a line and 0 to 6 of the next, on lines 152 to 213 and steps
        351 to 381, each reached after a field of 0 to 7 bytes at byte 0.
-     - DR-3
+       Then the header-name and exact-case phases of the section *Header
+       names and exact case*.
+     - DR-3, ER-3 to ER-6, MR-7
      - every word matches; no overflow on split fields; at least one
        overflow, one field too long and one partial-capture word; no
-       mismatch verdict
+       mismatch verdict before the header-name phases
    * - ``backpressure``
      - Capture traffic with ``ev_ready`` low for 400 cycles, then random;
        random ``tx_ready``. Then a next step held by ``tx_ready`` and released
@@ -233,7 +239,8 @@ Runs
        writes; one-byte segments of idle connections that take
        ``INGRESS_BEATS`` and ``EVENT_WORDS`` to 65,536, with the beats that
        carry into bit 15 and into bit 16 taken in opposite phases of
-       ``axi_clk``.
+       ``axi_clk``; ``COMPARE_CONTROL`` in each lane (section *Header names
+       and exact case*).
      - DR-7
      - every response code and read value as the interface gives; a read
        waiting with a write returns the written value; the counters read
@@ -251,7 +258,9 @@ Runs
    * - ``core_reset``
      - ``rst_n`` alone for 8 cycles in mid-traffic; accesses during the
        clear; an access right after; segments on the connections used before;
-       ``rst_n`` in each cycle of a core-side write and read.
+       ``rst_n`` in each cycle of a core-side write and read;
+       ``COMPARE_CONTROL`` across core resets (section *Header names and
+       exact case*).
      - DR-7, DR-14
      - ``seg_ready`` low from 4 cycles into the reset until the clear, for
        at least 260 cycles after release; refused accesses give SLVERR and
@@ -280,6 +289,103 @@ Runs
        *Outstanding windows* of the specification gives without contention;
        every word matches its lane's order; words of different lanes follow
        each other at least once
+
+Header names and exact case
+---------------------------
+
+``workload`` and ``captures`` check the header-name rule (*Interface of the
+response checker*, section *Case-insensitive header names*), and
+``captures``, ``axi`` and ``core_reset`` check ``COMPARE_CONTROL`` (section
+*Exact-case control*). Each phase checks the verdict words, the capture
+words and the lane counters against the model. The responder makes a wrong
+byte by flipping bit 5 of the expected byte, which is no mismatch in a
+header-name line when the byte is a letter, so ``workload`` flips bit 0 of a
+wrong byte in a flagged line to keep its share of mismatches.
+
+.. list-table:: Header-name phases of ``captures``
+   :header-rows: 1
+
+   * - Phase
+     - Checks
+     - Responses (pass, mismatch, field too long)
+   * - case
+     - every letter at every byte of a flagged line, exact, in the other
+       case and mixed, across line splits, with masked bytes
+     - 360, 0, 0
+   * - unflagged
+     - one letter in the other case at every byte of a line without the flag
+     - 13, 78, 0
+   * - symbols
+     - the non-letter pairs of the interface's table, pairs below 0x40 and
+       with bit 7 set, both ways round
+     - 6, 90, 0
+   * - boundary
+     - three-line templates flagged, unflagged, flagged and the reverse,
+       with windows restarted from the context and a case change within 4
+       bytes of a line boundary
+     - 378, 336, 0
+   * - masked
+     - masked bytes in either case, as their bit-5 partner, with bit 7 set
+     - 96, 2, 0
+   * - capture
+     - letter delimiters in the other case, captured bytes kept as
+       received, a field split by a segment's end
+     - 16, 1, 1
+
+.. list-table:: Exact-case phases
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Expected
+   * - ``captures``
+     - a flagged line with letters in the other case, with the bit clear,
+       set and clear again, in each lane on its own; a line without the flag
+       under both values
+     - pass, mismatch, pass; the line without the flag compares exactly
+       under both
+   * - ``captures``
+     - a word across byte 32 that takes that byte from the next window, the
+       byte alone in the other case, with the bit set and then clear
+     - mismatch, then pass
+   * - ``captures``
+     - writes of 1 and 0 in turn to lane 1 while a segment of a two-line
+       header name is compared, with the segment sent at a range of cycles
+       before the write's request so that the change meets it between its
+       bytes 0 and 63, and a segment sent after the write response
+     - an outcome that section *Exact-case control* allows; the later
+       segment under the new value
+   * - ``axi``
+     - read-back in each lane after writes of 0x0, 0x1, 0xFFFFFFFF and
+       0xFFFFFFFE; partial strobes; the offsets that differ from 0x01C in
+       one address bit above bit 4, and the other unused offsets; writes to
+       the counters and to 0x01C
+     - 0x0, 0x1, 0x1 and 0x0; SLVERR without effect; no counter cleared
+       by a write to 0x01C
+   * - ``core_reset``
+     - a write from the first cycle in which the lane takes requests after
+       the clear; a core reset in mid-traffic with the bit set; a core
+       reset in each cycle of a write
+     - OKAY and the value in force; the bit reads 0 after each reset, and
+       flagged lines fold again
+
+The phases were run on RTL without the feature that they test, in the
+patched copies of the tree that the ECO flows built (*Header-name ECO*,
+*Metal-only ECO*). On the lane without the fold, ``workload`` failed (2,006
+errors, ingress down to 78.30 Gb/s, since failed verdicts end the dialogs)
+and so did ``captures`` (1,458 errors: 308 responses of the case phase, 378
+of the boundary phase and 12 of the capture phase differ). The unflagged,
+symbols and masked phases pass there, as they must, and catch faults of the
+fold instead: in a copy of the model, a fold without the flag, a letter test
+that ignores bits 7:6, a letter range widened to ``@`` or short of ``Z``,
+and a flag taken from the wrong line were each caught. On the lane with the
+fold and without ``COMPARE_CONTROL``, ``captures``, ``axi`` and
+``core_reset`` failed (908, 188 and 57 errors) and the other nine runs
+passed. Eleven faults made by hand in the register and its gating (write
+enable stuck or taken on reads, decode of 6 or 15, no reset, inverted data,
+an error response at 0x01C, stale read data, and each line flag ignoring the
+bit) were each caught, since the sign-off command's draw of mutants fell
+outside the register.
 
 Figures
 -------
@@ -416,8 +522,18 @@ runs.
 Results
 -------
 
-The results below are for the RTL of commit a671712, the frozen RTL, and the
-bench of commit 8ee25b5. The sign-off command's figures come from the runs
+The lane's RTL, bench and model of commit 7213918 are the metal-only ECO's
+patched copies of commit f5c9e9a, whose bench the sign-off command ran in
+``release-1-1``. The bench passed, ``workload`` gave 217.69 Gb/s, a template
+latency of 9 cycles and a context loop of 4 cycles, the lane's coverage was
+100% of lines and 99.76% of branches with 90% of mutants killed (80% in
+control logic), and the top's 100%, 99.86%, 86.7% and 90%. The lane's
+surviving mutants in ``metal-eco-signoff-2`` lie in ``lane_fetch`` and
+``lane_context``, none in the fold or the register.
+
+The tables and figures below are for the RTL of commit a671712 and the bench
+of commit 8ee25b5, which had neither the header-name rule nor
+``COMPARE_CONTROL``. The sign-off command's figures come from the runs
 ``bench-check_lane``, ``bench-script_engine`` and ``bench-response_checker``
 (``--only lock,design,bench,mutants,coverage``, three jobs each), made on
 that commit.
@@ -713,66 +829,13 @@ end. It does not check that every scan flip-flop other than the spares is on
 a chain, the capture cycle, or shift timing at 100 MHz; shift timing is
 left to the sign-off command's ``shift`` mode.
 
-Header-name ECO
----------------
+Write-data hold proof
+---------------------
 
-The late change's bench is the patch ``eco/bench.patch``, written from the
-interface's rule (*Interface of the response checker*, *Case-insensitive
-header names (ECO)*) apart from the RTL patch. It keeps the twelve runs of
-the frozen bench, the most the sign-off command takes, and changes two of
-them. ``workload`` flags four of its seven template lines as header names,
-sends a quarter of their letters in the other case, and corrupts a byte of a
-flagged line in bit 0 rather than bit 5, which would no longer be a
-mismatch there. ``captures`` runs its frozen phases unchanged and then six
-directed phases.
-
-.. list-table:: Directed phases of the ECO's ``captures`` run
-   :header-rows: 1
-
-   * - Phase
-     - Checks
-     - Responses (pass, mismatch, field too long)
-   * - case
-     - every letter at every byte of a flagged line, exact, in the other
-       case and mixed, across line splits, with masked bytes
-     - 360, 0, 0
-   * - unflagged
-     - one letter in the other case at every byte of a line without the flag
-     - 13, 78, 0
-   * - symbols
-     - the non-letter pairs of the interface's table, pairs below 0x40 and
-       with bit 7 set, both ways round
-     - 6, 90, 0
-   * - boundary
-     - three-line templates flagged, unflagged, flagged and the reverse,
-       with windows restarted from the context and a case change within 4
-       bytes of a line boundary
-     - 378, 336, 0
-   * - masked
-     - masked bytes in either case, as their bit-5 partner, with bit 7 set
-     - 96, 2, 0
-   * - capture
-     - letter delimiters in the other case, captured bytes kept as
-       received, a field split by a segment's end
-     - 16, 1, 1
-
-With all three patches applied (``make eco-tree``), the twelve runs pass,
-and ``workload`` gives 217.69 Gb/s, a template latency of 9 cycles and a
-context loop of 4 cycles. With the bench and model patches on the frozen
-RTL, ``workload`` fails (2,006 errors, ingress down to 78.30 Gb/s, since
-failed verdicts end the dialogs) and so does ``captures`` (1,458 errors: 308
-responses of the case phase, 378 of the boundary phase and 12 of the capture
-phase differ). The unflagged, symbols and masked phases pass on the frozen
-RTL, as they must, and catch faults of the fold instead: in a copy of the
-model, a fold without the flag, a letter test that ignores bits 7:6, a
-letter range widened to ``@`` or short of ``Z``, and a flag taken from the
-wrong line were each caught.
-
-``make bench-check_lane_eco`` runs the sign-off command's ``bench``,
-``mutants`` and ``coverage`` on the ECO lane (``signoff/check_lane_eco.toml``)
-and is part of ``make test``. On commit 5a33068 with the present Makefile it
-passed: lines 100%, branches 99.76% (410 of 411; the frozen lane's branch at
-``lane_fetch.sv`` line 356 stays unreached), mutants 90% of 30 and 80% of 20
-in control logic. The survivors are in the lane's context and fetch logic and
-one in the byte chain (``~tend[k-2]`` stuck at 1 in ``lane_compare.sv``), as
-in the frozen lane; none lies in the new fold.
+``make wdata-hold-proof`` proves on ``top_config_bus`` that ``cfg_req_wdata``
+holds in the cycle after every request to a lane, which ``COMPARE_CONTROL``
+needs (*Top level*, *AXI-to-core handshake*). SymbiYosys runs the property
+of ``tests/formal/config_bus_hold.sv`` with the bus starting in reset, and a
+cover shows a write request to a lane. The target then runs the proof on a
+copy of the bus that loads the write data while a request is active, and
+fails unless that proof fails. It runs in ``make test`` and ``make signoff``.
