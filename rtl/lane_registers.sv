@@ -72,7 +72,7 @@ module lane_registers (
   end
 
   // compare control at offset 7, which no counter uses. Its data bit is taken
-  // from the port a cycle after the request, under a two-cycle path: the top
+  // from the port a cycle after the request, which is safe because the top
   // holds cfg_req_wdata from a request until that request's response.
   logic control;
 
