@@ -544,5 +544,6 @@ module lane_context (
   read_only_without_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(allocate) || (~direct_match & ~hit));
   reuse_only_clean_slot : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(allocate & slot_valid[victim]) || (~held_valid[victim] & ~dirty[victim]));
   write_back_from_pipeline : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(wb_valid) || (in_pipe[wb_slot] != 2'd0));
+  continue_in_own_slot : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(lookup_valid & ~lookup_start) || (slot_valid[current_slot] & (slot_conn[current_slot] == lookup_conn)));
 
 endmodule

@@ -59,6 +59,33 @@ module lane_ingress #(
   assign beat_taken = beat_valid;
   assign segment_taken = beat_valid & beat_side[17];
 
+  // a beat continues a segment only without the start flag and right after a first beat of its
+  // own connection that had no end flag. any other beat starts a segment of its own connection,
+  // so a beat that breaks the segment rules never reaches the slot of another connection
+  logic        open_valid;
+  logic [10:0] open_conn;
+  logic        beat_first;
+  logic [5:0]  beat_count;
+
+  assign beat_first = beat_side[17] | ~open_valid | (beat_side[10:0] != open_conn);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_valid <= 1'b0;
+    end else if (beat_valid) begin
+      open_valid <= beat_first & ~beat_side[18];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      open_conn <= beat_side[10:0];
+    end
+  end
+
+  // a count above 32 is taken as 32, the most that the gearbox passes
+  assign beat_count = beat_side[16] ? 6'd32 : beat_side[16:11];
+
   // beat buffer
   logic [DEPTH-1:0]        entry_full;
   logic [DEPTH-1:0]        entry_looked;
@@ -108,8 +135,8 @@ module lane_ingress #(
     always_ff @(posedge clk) begin
       if (write_here) begin
         entry_conn[e]  <= beat_side[10:0];
-        entry_count[e] <= beat_side[16:11];
-        entry_start[e] <= beat_side[17];
+        entry_count[e] <= beat_count;
+        entry_start[e] <= beat_first;
         entry_end[e]   <= beat_side[18];
       end
       if (lookup_done & lookup_hot[e]) begin
@@ -205,14 +232,28 @@ module lane_ingress #(
     end
   end
 
+  // a segment that a beat left open is closed by an empty last word in its slot before the next
+  // segment starts, so that its context is written back and none of its state passes on
+  logic segment_open;
+  logic closing;
+
   assign head_first = head_start & (word_index == 2'd0);
   assign head_last  = head_end & (word_index == 2'd3);
-  assign head_ready = head_full & head_looked & (~head_first | slot_issue_ok[head_slot]);
+  assign closing    = segment_open & head_first;
+  assign head_ready = head_full & (closing | (head_looked & (~head_first | slot_issue_ok[head_slot])));
   assign load_word  = head_ready & (~word_valid | word_take);
   assign pop        = load_word & (word_index == 2'd3);
 
-  assign word_issue_first = load_word & head_first;
+  assign word_issue_first = load_word & head_first & ~closing;
   assign word_issue_slot  = head_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segment_open <= 1'b0;
+    end else if (load_word) begin
+      segment_open <= ~closing & ~head_last;
+    end
+  end
 
   logic [6:0] word_remaining;
 
@@ -231,16 +272,18 @@ module lane_ingress #(
   always_ff @(posedge clk) begin
     if (load_word) begin
       word_data  <= head_data[64*word_index +: 64];
-      word_first <= head_first;
-      word_last  <= head_last;
-      word_slot  <= head_slot;
-      if (word_remaining[6] | (word_remaining == 7'd0)) begin
+      word_first <= head_first & ~closing;
+      word_last  <= head_last | closing;
+      if (word_remaining[6] | (word_remaining == 7'd0) | closing) begin
         word_count <= 4'd0;
       end else if (word_remaining > 7'd8) begin
         word_count <= 4'd8;
       end else begin
         word_count <= word_remaining[3:0];
       end
+    end
+    if (load_word & ~closing) begin
+      word_slot <= head_slot;
     end
   end
 
@@ -259,7 +302,7 @@ module lane_ingress #(
       if (lookup_done) begin
         lookup_hot <= {lookup_hot[DEPTH-2:0], lookup_hot[DEPTH-1]};
       end
-      if (load_word) begin
+      if (load_word & ~closing) begin
         word_index <= word_index + 2'd1;
       end
       if (pop) begin
