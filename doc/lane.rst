@@ -130,6 +130,19 @@ The gearbox spends four cycles on every beat, whatever its byte count. Word
 zero to eight. A first word enters G only when its slot holds a valid context
 and no held next step.
 
+A beat is the first of a segment unless it has no start flag and follows,
+among the lane's beats, a first beat of the same connection that had no end
+flag. This is decided as the beat enters the buffer, by comparing it with the
+beat before it. Any other beat starts a segment of its own connection, so a
+segment never has more than two beats, and a beat that breaks the segment
+rules never takes the slot of another connection. A byte count above 32 is
+taken as 32 at the same point, because the gearbox passes at most 32 bytes
+and the template stream must count the same bytes. When a first beat follows
+a segment that was left without its end, the gearbox first puts out an empty
+last word in that segment's slot, which costs one cycle. That segment then
+writes its context back like any other, and none of its state reaches the
+next segment.
+
 The depth is set by the lookahead that a new segment needs. With a miss, the
 first word reaches C at cycle 8 + *L*. *L* is 12 cycles with no contention and
 up to 15 with the round-robin wait, so a beat that is in the port register in
@@ -472,6 +485,8 @@ the state before the reset has reached it.
 * A step matches at most one slot, and the direct queue never overflows.
 * A write-back comes only from a slot with a segment in the pipeline, and no
   verdict is made without room in the verdict queue.
+* A beat that continues a segment is looked up in the slot of its own
+  connection.
 
 Limits
 ------
