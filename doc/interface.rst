@@ -182,12 +182,23 @@ A segment is one or two beats of one connection, at most 64 bytes. A beat
 that is not the last of its segment carries 32 bytes. The two beats of a
 segment follow each other on ``seg_`` with no beat of another connection of
 the same lane between them. A beat that breaks these rules is not checked for
-and gives undefined verdicts on its own connection only.
+and gives undefined verdicts and event words on its own connection only.
+
+The lane takes every beat as follows, so that its counters stay defined. A
+beat continues a segment only when it has no start flag and follows, among
+the lane's beats, a first beat of its own connection that had no end flag.
+Any other beat starts a segment of its own connection, whatever its flags.
+A beat of another connection between the two beats of a segment therefore
+ends that segment, and the second beat is checked as a segment of its own.
+The verdicts and events of the interrupted connection are then undefined,
+and the beat in between is checked as usual. A byte count above 32 is taken
+as 32. A segment left without its end costs its lane one cycle when the next
+segment of the lane starts.
 
 ``seg_ready`` depends only on registers. It is low while the core is in reset
-and during the context clear that follows. With traffic spread over the four
-lanes in turn, ``seg_ready`` stays high and the block takes one beat every
-cycle.
+and during the context clear that follows. With traffic that keeps the segment
+rules spread over the four lanes in turn, ``seg_ready`` stays high and the
+block takes one beat every cycle.
 
 Event output
 ~~~~~~~~~~~~
@@ -563,7 +574,9 @@ RC counters are read-only, 32 bits, wrap, and are cleared by any write.
 Staging registers are not readable. A read of a write-only register returns 0
 with OKAY. A template line or step that is rewritten while connections use it
 may be read by a lane before or after the write, whole, never mixed within one
-window. A start command on a connection that is
+window. The flags of the line where a connection's segment ended are kept in
+its context, so the next segment of that connection may compare the bytes
+of a rewritten line under the flags of its other version. A start command on a connection that is
 ACTIVE or PENDING restarts its dialog. The lane applies a new step at a
 segment boundary of its connection: a segment that is being compared when the
 step arrives completes against the old step. A segment whose beats transferred

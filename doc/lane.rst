@@ -143,8 +143,8 @@ taken as 32 at the same point, because the gearbox passes at most 32 bytes
 and the template stream must count the same bytes. When a first beat follows
 a segment that was left without its end, the gearbox first puts out an empty
 last word in that segment's slot, which costs one cycle. That segment then
-writes its context back like any other, and none of its state reaches the
-next segment.
+writes its context back like any other, and a next segment of another
+connection takes none of its state.
 
 The depth is set by the lookahead that a new segment needs. With a miss, the
 first word reaches C at cycle 8 + *L*. *L* is 12 cycles with no contention and
@@ -280,7 +280,8 @@ earliest three words later.
 
 Per-byte attributes are formed when a window is loaded into A or B. A window
 that starts at byte *b* of line *n* covers bytes *b* to 31 of line *n* and,
-when *b* is not zero, bytes 0 to *b* - 1 of line *n* + 1. The flags of line
+when *b* is not zero, bytes 0 to *b* - 1 of line *n* + 1. When *b* is zero the window lies in line *n* alone, and every byte takes
+the flags that came with it. The flags of line
 *n* + 1 came with the window itself. The flags of line *n* are those of the
 window before it, or, when A is loaded for a new segment, the flags in the
 context, which belong to the line that holds the template position. Those are
