@@ -190,7 +190,17 @@ Runs
        byte at 26 or 27, so flags of the wrong line change the result.
        Then responses of 160 bytes without fields, cut so that every
        segment stops 25 to 31 bytes into a window, each segment sent once
-       the lane is idle.
+       the lane is idle. Then kept windows: a 64-byte response over two
+       lines sends its first 8 or 21 bytes, 24 idle connections of the lane
+       take its slot, its next segment starts a window there and leaves 1
+       to 7 bytes of it, and the rest follows after 30 to 80 idle cycles.
+       The first case is connection 403 in lane 3 with one byte left and 40
+       cycles, the second adds a capture mark on the byte after the window
+       with a one-byte field before it, and 56 more cover every lane, both
+       restart bytes, every number of bytes left and the header-name flag
+       clear and set. Last, twelve connections per lane answer a 90-byte
+       template in segments of 1 to 64 bytes while the ingress stops for 20
+       to 50 cycles every 4 to 40 cycles.
      - DR-4, DR-13
      - every word matches; at least 0.9968 of offered beats taken; every
        restarted response ends in pass or capture overflow
@@ -404,6 +414,18 @@ built outside the repository:
        part inverted (lane mutant 21)
      - ``short`` fails with 454 errors in the restarted responses, where
        it passed before the restart part was added
+   * - kept windows in ``short``
+     - the RTL of commit aa29422, whose comparator takes the first-part
+       flags of a kept window from the context, which holds the flags of
+       the line of the position
+     - ``short`` fails at connection 403 with the verdict
+       ``264c784010000000`` (mismatch) where ``264c780010000000`` (pass)
+       is expected, and with the field a partial capture word of "#ijk".
+       Every case without the field fails, and every case with it up to 6
+       bytes left. The paused traffic alone fails too, with wrong verdicts
+       of two connections, and in the four-state simulator with an unknown
+       ``tx_valid``. With the first-part flags taken as empty while the
+       position lies in the window's second line, the run passes
 
 Running
 -------

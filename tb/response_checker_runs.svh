@@ -253,6 +253,7 @@
     wait_drain(4000);
     restarts_inside_lines();
     continued_after_idle();
+    kept_windows();
     finish_run(1'b1, 1'b1);
   endtask
 
@@ -314,6 +315,173 @@
       wait_drain(2000);
     end
     ingress_enabled = 1'b1;
+  endtask
+
+  // a segment that goes on from its slot's kept window with 1 to 7 of its bytes left, once
+  // the slot was reused in mid-line and the lane is idle, so that its first word also needs
+  // the next window, which nothing has asked for yet
+
+  // letters A to Z and on in the first line, a to z and on in the second, which ends the
+  // template at byte 31 and may hold a capture mark
+  function automatic void kept_window_lines(int first_line, int capture, bit header_name);
+    bit [255:0] data;
+    bit [63:0] flags;
+    for (int position = 0; position < 32; position++) begin
+      data[8 * position +: 8] = 8'(8'h41 + position % 26);
+    end
+    flags = flags_word(32'hFFFF_FFFF, -1, -1, -1);
+    flags[50] = header_name;
+    model.write_line(first_line, data, flags);
+    for (int position = 0; position < 32; position++) begin
+      data[8 * position +: 8] = 8'(8'h61 + position % 26);
+    end
+    flags = flags_word(32'hFFFF_FFFF, capture, -1, 31);
+    flags[50] = header_name;
+    model.write_line(first_line + 1, data, flags);
+    load_lines.push_back(first_line);
+    load_lines.push_back(first_line + 1);
+  endfunction
+
+  // the 64 template bytes of the step's two lines, with a one-byte field before a capture mark
+  function automatic void kept_window_bytes(int step, output bit [7:0] bytes [$]);
+    int line;
+    bit [63:0] flags;
+    line = int'(model.store.steps[step][16:9]);
+    flags = model.store.flags[line + 1];
+    bytes.delete();
+    for (int offset = 0; offset < 64; offset++) begin
+      if (flags[37] && offset == 32 + int'(flags[36:32])) begin
+        bytes.push_back(8'h23);
+      end
+      bytes.push_back(model.store.data[line + offset / 32][offset % 32]);
+    end
+  endfunction
+
+  // one case a lane: the first segment, 24 idle connections of the lane that take its
+  // slots, a segment from the restart byte that leaves left bytes of the window, a pause
+  // and the rest of the response
+  task automatic kept_window_round(int connections [$], int steps [$], int restarts [$], int lefts [$], int pause);
+    bit [7:0] bytes [$];
+    foreach (connections[index]) begin
+      start_connection(connections[index], steps[index], int'(model.store.steps[steps[index]][16:9]), 28'h140_0000, 0);
+    end
+    foreach (connections[index]) begin
+      kept_window_bytes(steps[index], bytes);
+      send_direct(connections[index], bytes[0:restarts[index] - 1]);
+    end
+    wait_drain(500);
+    wait_cycles(24);
+
+    bytes = {8'h7E, 8'h7E, 8'h7E, 8'h7E, 8'h7E};
+    for (int other = 0; other < 24; other++) begin
+      foreach (connections[index]) begin
+        send_direct(800 + connections[index] % LANES + 4 * other, bytes);
+      end
+    end
+    wait_drain(500);
+    wait_cycles(24);
+
+    foreach (connections[index]) begin
+      kept_window_bytes(steps[index], bytes);
+      send_direct(connections[index], bytes[restarts[index]:restarts[index] + 31 - lefts[index]]);
+    end
+    wait_direct_sent();
+    wait_cycles(pause);
+    foreach (connections[index]) begin
+      kept_window_bytes(steps[index], bytes);
+      send_direct(connections[index], bytes[restarts[index] + 32 - lefts[index]:$]);
+    end
+    wait_drain(500);
+  endtask
+
+  task automatic kept_windows();
+    int captures [$];
+    int masked [$];
+    int case_steps [$];
+    int case_restarts [$];
+    int pauses [$];
+    int connections [$];
+    int steps [$];
+    int restarts [$];
+    int lefts [$];
+    int passes_before;
+    int cases;
+    int lane;
+    longint deadline;
+    default_policy();
+    ingress_enabled = 1'b0;
+    passes_before = model.result_count[RESULT_PASS];
+    case_steps = {61, 61, 62, 62, 60, 63, 64, 65};
+    case_restarts = {8, 21, 8, 21, 8, 8, 21, 21};
+    pauses = {40, 30, 50, 80};
+    cases = 0;
+    kept_window_lines(60, -1, 1'b0);
+    define_step(60, 60, 60, 60, 60, 1'b0, 1'b0, 28'h140_003C);
+
+    // round 0 is the plain case: lines 60 and 61, step 60, connection 403, the window
+    // kept from byte 8 of line 60, one byte of it left and 40 idle cycles. round 1 adds a
+    // capture mark at byte 8 of line 61 and sends '#' before it. the rounds after take 1 to 7
+    // bytes left, restarts at bytes 8 and 21, the header-name flag clear and set, with and
+    // without the field, in four lanes at a time
+    for (int round = 0; round < 16; round++) begin
+      if (round == 1) begin
+        kept_window_lines(60, 8, 1'b0);
+        kept_window_lines(62, -1, 1'b0);
+        kept_window_lines(64, -1, 1'b1);
+        kept_window_lines(66, 8, 1'b1);
+        kept_window_lines(68, 21, 1'b0);
+        kept_window_lines(70, 21, 1'b1);
+        for (int step = 61; step <= 65; step++) begin
+          define_step(step, step, 2 * step - 60, step, 2 * step - 60, 1'b0, 1'b0, 28'h140_0000 + 28'(step));
+        end
+        captures = {10, 35, 70};
+        masked = {3, 50};
+        define_template(72, 90, captures, masked);
+        define_step(66, 67, 72, 67, 72, 1'b0, 1'b0, 28'h141_0042);
+        define_step(67, 66, 72, 66, 72, 1'b0, 1'b0, 28'h141_0043);
+      end
+      load_all();
+      if (round < 2) begin
+        connections = {403};
+        steps = {60};
+        restarts = {8};
+        lefts = {1};
+      end else begin
+        connections.delete();
+        steps.delete();
+        restarts.delete();
+        lefts.delete();
+        repeat (LANES) begin
+          lane = (cases + cases / 8) % LANES;
+          connections.push_back(1024 + 4 * cases + lane);
+          steps.push_back(case_steps[cases % 8]);
+          restarts.push_back(case_restarts[cases % 8]);
+          lefts.push_back(1 + cases / 8);
+          cases++;
+        end
+      end
+      kept_window_round(connections, steps, restarts, lefts, (round < 2) ? 40 : pauses[round % 4]);
+    end
+    require(model.result_count[RESULT_PASS] - passes_before == 2 + cases,
+            "bench: a kept-window response of template bytes does not pass in the model");
+
+    // twelve connections a lane on the three lines from 72, so that slots are reused, with
+    // segments of any length and the ingress stopped now and then until the lanes are idle
+    segment_any_length = 1'b1;
+    field_min = 1;
+    field_max = 6;
+    for (int connection = 1300; connection < 1348; connection++) begin
+      start_connection(connection, 66, 72, 28'h142_0000 + 28'(connection), 3);
+    end
+    deadline = cycle + 20000;
+    while ((!traffic_idle() || model.events_outstanding() != 0 || model.tx_outstanding() != 0) && cycle < deadline) begin
+      ingress_enabled = 1'b1;
+      wait_cycles(random_range(4, 40));
+      ingress_enabled = 1'b0;
+      wait_cycles(random_range(20, 50));
+    end
+    ingress_enabled = 1'b1;
+    wait_drain(4000);
   endtask
 
   // capture fields
