@@ -59,7 +59,11 @@ Testbench
        request sequence number of every transfer on ``tx_``; at the end of
        a run, every counter register. A ``TPL_WRITE`` made while no window is waiting is
        answered within 24 ``clk`` cycles, since *Script engine* writes it in
-       the next free fetch slot
+       the next free fetch slot. A connection that sends beats against the
+       segment rules gets undefined verdicts, so its own event words and
+       transmit requests are not compared, and its beats are not given to
+       the model. Its requests still take their sequence numbers, and
+       ``BEATS`` and ``INGRESS_BEATS`` still count its beats
 
 The design's assertions are held off from time 0 until the first resets of a
 run have been applied and released. From a random start state nothing tells
@@ -232,9 +236,24 @@ Runs
        finished and never-started connections; bytes after a response's end
        in its segment; wrong first and last bytes, compared and masked; a
        start command on a connection in mid-response and on finished ones;
-       one-byte segments.
+       one-byte segments. Then beats against the segment rules, each kind
+       from a new idle connection in every lane: an end without a start
+       (count 20), two starts and an end (32, 32 and 3), a start never
+       ended, a start and end with a count of 33 to 63, neither start nor
+       end, a first beat of fewer than 32 bytes, and a count of 0. They come
+       before, after or between the segments of a response of "ab#cd" with 0
+       to 20 bytes in its field, which is followed by a response of another
+       connection of the lane and by the next "ab#cd" response, first right
+       behind the malformed beats and then 30 cycles after them. Then ten
+       connections per lane on two one-line templates with segments of 1 to
+       64 bytes and pauses, with 14 groups of such beats per lane among
+       their segments. Every case and both ends of the random part begin
+       with start commands.
      - interface
-     - every word matches; at least one mismatch and one finished dialog
+     - every word of the connections that keep the rules matches; at least
+       one mismatch and one finished dialog; every start command after
+       malformed beats gets its transmit request within 200 cycles; the
+       beat counters count every beat
    * - ``axi``
      - Every register; partial strobes; unused offsets and addresses in no
        block; write-only registers read; channel order and held responses;
@@ -426,6 +445,20 @@ built outside the repository:
        of two connections, and in the four-state simulator with an unknown
        ``tx_valid``. With the first-part flags taken as empty while the
        position lies in the window's second line, the run passes
+   * - malformed beats in ``errors``
+     - the same RTL, whose lane gives a beat without the start flag the
+       slot of the lane's previous beat, lets an unended segment run on
+       into the next ones and adds counts above 32 to the bytes it fetches
+       for
+     - ``errors`` stops on the lane's assertion ``write_back_from_pipeline``
+       at 4,333 ns. With assertions off, an unexpected-data word of
+       connection 24 comes in place of connection 80's capture word. Taken
+       one kind at a time, the directed cases fail on an end without a
+       start and on neither start nor end, and the random part also on
+       two starts, where the lane stops taking beats, and on starts never
+       ended. Counts above 32, short first beats and counts of 0 gave no
+       failure on that RTL. With the malformed beats left out the run
+       passes
 
 Running
 -------

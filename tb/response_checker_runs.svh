@@ -781,6 +781,8 @@
     bit [7:0] bytes [$];
     int lengths [$];
     int done_count;
+    int window_latency;
+    int context_loop;
     bring_up(10);
     captures = {20};
     masked = {0, 59};
@@ -884,7 +886,237 @@
     start_connection(24, 14, 36, 28'h0F5_0018, 2);
     segment_plan = {1, 1, 30};
     start_connection(25, 14, 36, 28'h0F5_0019, 2);
-    finish_run(1'b1, 1'b1);
+    wait_drain(4000);
+    check_counters(1'b1);
+    read_latencies(WINDOW_LATENCY_LIMIT, window_latency, context_loop);
+
+    // beats that break the segment rules, after which only the beat counters are exact
+    malformed_beats();
+    finish_run(1'b0, 1'b0);
+  endtask
+
+  // beats that break the segment rules, sent by idle connections whose own words are not
+  // judged, between well-formed segments of other connections of their lanes
+
+  // kinds: 0 an end without a start, 1 two starts and an end, 2 a start never ended, 3 a
+  // start and end with a count above 32, 4 neither start nor end, 5 a first beat short of
+  // 32 bytes, 6 a count of 0. count is that of the last beat of kinds 0, 1, 3 and 5
+  function automatic void malformed_group(int connection, int kind, int count, output bit [255:0] beats [$],
+                                          output bit [31:0] sides [$]);
+    int counts [$];
+    bit [1:0] starts_ends [$];
+    case (kind)
+      0: begin
+        counts = {count};
+        starts_ends = {2'b01};
+      end
+      1: begin
+        counts = {32, 32, count};
+        starts_ends = {2'b10, 2'b10, 2'b01};
+      end
+      2: begin
+        counts = {32};
+        starts_ends = {2'b10};
+      end
+      3: begin
+        counts = {count};
+        starts_ends = {2'b11};
+      end
+      4: begin
+        counts = {32};
+        starts_ends = {2'b00};
+      end
+      5: begin
+        counts = {random_range(1, 31), count};
+        starts_ends = {2'b10, 2'b01};
+      end
+      default: begin
+        counts = {0};
+        starts_ends = {2'b11};
+      end
+    endcase
+    beats.delete();
+    sides.delete();
+    foreach (counts[index]) begin
+      bit [255:0] data;
+      for (int word = 0; word < 8; word++) begin
+        data[32 * word +: 32] = random_word();
+      end
+      beats.push_back(data);
+      sides.push_back(side_word(connection, counts[index], starts_ends[index][1], starts_ends[index][0]));
+    end
+  endfunction
+
+  // a start command, whose transmit request must still come in time
+  task automatic start_in_time(int connection, int step, bit [27:0] payload, int responses);
+    start_connection(connection, step, step, payload, responses);
+    if (start_tx_cycle[connection] < 0 || start_tx_cycle[connection] - access_start_cycle > START_TRANSMIT_BOUND) begin
+      fail($sformatf("START_CONN of connection %0d gave no transmit request within %0d cycles", connection,
+                     START_TRANSMIT_BOUND));
+    end
+  endtask
+
+  // steps 70 and 71 on lines of their numbers: "ab#cd" with a field at byte 2, and a one-line
+  // template with two fields
+  task automatic malformed_dialogs();
+    bit [255:0] data;
+    int captures [$];
+    int masked [$];
+    for (int position = 0; position < 32; position++) begin
+      data[8 * position +: 8] = 8'h2E;
+    end
+    data[39:0] = 40'h64_63_23_62_61;
+    model.write_line(70, data, flags_word(32'hFFFF_FFFF, 2, -1, 4));
+    load_lines.push_back(70);
+    captures = {6, 20};
+    masked = {12};
+    define_template(71, 30, captures, masked);
+    define_step(70, 70, 70, 70, 70, 1'b0, 1'b0, 28'h160_0046);
+    define_step(71, 71, 71, 71, 71, 1'b0, 1'b0, 28'h160_0047);
+    load_all();
+  endtask
+
+  // ten connections a lane on both templates, with segments of any length and pauses, and
+  // groups of malformed beats of fresh connections among their segments. the start commands
+  // before and after must still be served in time
+  task automatic malformed_traffic();
+    bit [255:0] beats [$];
+    bit [31:0] sides [$];
+    int x;
+    int kind;
+    longint deadline;
+    default_policy();
+    segment_any_length = 1'b1;
+    field_min = 1;
+    field_max = 8;
+    empty_field_percent = 20;
+    stray_percent = 8;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int group = 0; group < 14; group++) begin
+        x = 1664 + 4 * group + lane;
+        unjudged[x] = 1'b1;
+        kind = random_below(7);
+        malformed_group(x, kind, (kind == 3) ? random_range(33, 63) : random_range(1, 63), beats, sides);
+        foreach (beats[index]) begin
+          stray_data[lane].push_back(beats[index]);
+          stray_side[lane].push_back(sides[index]);
+        end
+        stray_beats[lane].push_back(beats.size());
+      end
+    end
+    ingress_enabled = 1'b0;
+    for (int connection = 1400; connection < 1440; connection++) begin
+      start_in_time(connection, 70 + (connection / 4) % 2, 28'h164_0000 + 28'(connection), 5);
+    end
+    deadline = cycle + 20000;
+    while ((!traffic_idle() || model.events_outstanding() != 0 || model.tx_outstanding() != 0) && cycle < deadline) begin
+      ingress_enabled = 1'b1;
+      wait_cycles(random_range(4, 40));
+      ingress_enabled = 1'b0;
+      wait_cycles(random_range(10, 40));
+    end
+    ingress_enabled = 1'b1;
+    wait_drain(4000);
+    stray_percent = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_in_time(1440 + lane, 70, 28'h165_0000 + 28'(lane), 0);
+    end
+  endtask
+
+  // "ab", field bytes of 'z' and "#cd"
+  function automatic void field_response(int field, output bit [7:0] bytes [$]);
+    bytes = {8'h61, 8'h62};
+    repeat (field) begin
+      bytes.push_back(8'h7A);
+    end
+    bytes.push_back(8'h23);
+    bytes.push_back(8'h63);
+    bytes.push_back(8'h64);
+  endfunction
+
+  // in each lane, connection x sends each kind once while y runs "ab#cd" and z the other
+  // template, first with the next segment right behind x's beats and then 30 cycles after
+  // them. every case begins with a start command that must still be served in time, and
+  // the last case of each pass sends no malformed beat
+  task automatic malformed_cases();
+    int counts [4];
+    int x;
+    int y;
+    int z;
+    int order;
+    int split;
+    bit [255:0] beats [$];
+    bit [31:0] sides [$];
+    bit [7:0] bytes [$];
+    int lengths [$];
+    default_policy();
+    ingress_enabled = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_in_time(120 + lane, 71, 28'h161_0078 + 28'(lane), 0);
+    end
+    counts = '{20, 3, 0, 33};
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int kind = 0; kind <= 7; kind++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          x = 1536 + 32 * pass + 4 * kind + lane;
+          y = 80 + lane;
+          z = 120 + lane;
+          unjudged[x] = 1'b1;
+          start_in_time(y, 70, 28'h162_0000 + 28'(x), 0);
+
+          // y's response in one or two segments, before, after or around x's beats
+          field_response(random_range(0, 20), bytes);
+          order = (kind + lane) % 3;
+          split = (order == 2 || random_below(2) == 0) ? random_range(1, bytes.size() - 1) : 0;
+          if (order != 0 && split > 0) begin
+            send_direct(y, bytes[0:split - 1]);
+          end
+          if (order == 1) begin
+            send_direct(y, bytes[split:$]);
+          end
+          if (kind < 7) begin
+            malformed_group(x, kind, (kind == 3) ? 33 + 10 * lane : (kind < 4) ? counts[kind] : random_range(1, 32),
+                            beats, sides);
+            foreach (beats[index]) begin
+              direct_data.push_back(beats[index]);
+              direct_side.push_back(sides[index]);
+              direct_outstanding++;
+            end
+            if (pass == 1) begin
+              wait_direct_sent();
+              wait_cycles(30);
+            end
+          end
+          if (order == 0 && split > 0) begin
+            send_direct(y, bytes[0:split - 1]);
+          end
+          if (order != 1) begin
+            send_direct(y, bytes[split:$]);
+          end
+          answer(z, bytes, lengths);
+          send_direct(z, bytes);
+          wait_drain(3000);
+
+          // and y's next response
+          field_response(random_range(0, 20), bytes);
+          send_direct(y, bytes);
+          wait_drain(3000);
+        end
+      end
+    end
+    ingress_enabled = 1'b1;
+  endtask
+
+  // only the beat counters stay exact after malformed beats
+  task automatic malformed_beats();
+    malformed_dialogs();
+    malformed_cases();
+    malformed_traffic();
+    for (int lane = 0; lane <= LANES; lane++) begin
+      check_counter((lane < LANES) ? lane_address(lane, LANE_BEATS) : ADDRESS_INGRESS_BEATS,
+                    (lane < LANES) ? model.lane_beats[lane] : model.ingress_beats,
+                    (lane < LANES) ? $sformatf("lane %0d BEATS after malformed beats", lane) : "INGRESS_BEATS after malformed beats");
+    end
   endtask
 
   // register access

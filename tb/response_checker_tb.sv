@@ -43,6 +43,9 @@ module response_checker_tb;
   localparam int TEMPLATE_WRITE_IDLE_BOUND = 24;
   localparam int CLEAR_CYCLES = 260;
   localparam int CLEAR_BOUND = 400;
+  // a start command gets its transmit request about 10 cycles after the access begins, so
+  // this bound only tells a slow answer from none
+  localparam int START_TRANSMIT_BOUND = 200;
   localparam int WINDOW_LATENCY_LIMIT = 12;
   localparam int WINDOW_LATENCY_ALONE = 7;
   localparam int WINDOW_LATENCY_LOADING_BOUND = 23;
@@ -229,6 +232,15 @@ module response_checker_tb;
   bit [63:0] owed_request [CONNECTIONS];
   int back_to_back_percent;
 
+  // beats that break the segment rules, each group sent whole between two segments of its lane
+  bit [255:0] stray_data [LANES][$];
+  bit [31:0] stray_side [LANES][$];
+  int stray_beats [LANES][$];
+  int stray_percent;
+
+  // connections whose own event words and transmit requests are not judged
+  bit unjudged [CONNECTIONS];
+
   // response policy
   int field_min;
   int field_max;
@@ -410,6 +422,9 @@ module response_checker_tb;
     end
     last_event_cycle = cycle;
     last_event_lane = lane;
+    if (unjudged[int'(word[60:50])]) begin
+      return;
+    end
     message = model.check_event(word);
     if (message != "") begin
       fail(message);
@@ -434,6 +449,13 @@ module response_checker_tb;
     if (core_flush) begin
       return;
     end
+
+    // counted as taken, and kept from the model's segments
+    if (unjudged[connection]) begin
+      model.ingress_beats++;
+      model.lane_beats[connection % LANES]++;
+      return;
+    end
     message = model.beat(connection, int'(seg_side[16:11]), seg_side[17], seg_side[18], seg_data);
     if (message != "") begin
       fail({"bench: ", message});
@@ -454,6 +476,16 @@ module response_checker_tb;
       start_tx_cycle[connection] = cycle;
     end
     if (core_flush) begin
+      return;
+    end
+
+    // still numbered with every other request
+    if (unjudged[connection]) begin
+      if (word[34:28] != 7'(model.tx_sequence)) begin
+        fail($sformatf("transmit request %016h carries sequence number %0d, expected %0d", word, word[34:28],
+                       model.tx_sequence));
+      end
+      model.tx_sequence = (model.tx_sequence + 1) % 128;
       return;
     end
     message = model.transfer_tx(word);
@@ -772,6 +804,15 @@ module response_checker_tb;
     int length;
     bit grouped;
     bit [7:0] bytes [$];
+    if (stray_beats[lane].size() > 0) begin
+      if (random_below(100) < stray_percent) begin
+        repeat (stray_beats[lane].pop_front()) begin
+          lane_beat_data[lane].push_back(stray_data[lane].pop_front());
+          lane_beat_side[lane].push_back(stray_side[lane].pop_front());
+        end
+        return;
+      end
+    end
     if (group_order[lane].size() > 0) begin
       connection = group_order[lane].pop_front();
       grouped = 1'b1;
@@ -851,6 +892,9 @@ module response_checker_tb;
       lane_beat_data[lane].delete();
       lane_beat_side[lane].delete();
       recent_connections[lane].delete();
+      stray_data[lane].delete();
+      stray_side[lane].delete();
+      stray_beats[lane].delete();
     end
     for (int connection = 0; connection < CONNECTIONS; connection++) begin
       group_queued[connection] = 0;
@@ -868,7 +912,8 @@ module response_checker_tb;
       return 1'b0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (ready_list[lane].size() > 0 || group_order[lane].size() > 0 || lane_beat_data[lane].size() > 0) begin
+      if (ready_list[lane].size() > 0 || group_order[lane].size() > 0 || lane_beat_data[lane].size() > 0
+          || stray_beats[lane].size() > 0) begin
         return 1'b0;
       end
     end
@@ -1620,6 +1665,7 @@ module response_checker_tb;
     write_response_cycle = 0;
     read_response_cycle = 0;
     access_start_cycle = 0;
+    stray_percent = 0;
     start_registers_known = 1'b0;
     ingress_enabled = 1'b0;
     rotation = 0;
@@ -1628,6 +1674,7 @@ module response_checker_tb;
       auto_respond[connection] = 1'b0;
       responses_left[connection] = 0;
       group_leader[connection] = -1;
+      unjudged[connection] = 1'b0;
     end
     clear_traffic();
     default_policy();
