@@ -25,6 +25,11 @@ sign-off figures on the flag paths. MR-10 came from the top's sign-off run
 of the changed lane. Both changes are now part of the lane's RTL, which is
 laid out in one run, and the last column of the ER and MR rows names what
 covers each case in that lane.
+LF-1 to LF-3 are faults found in the delivered design after those changes,
+by directed and random traffic at the block's ports and by the top's static
+drop at the planned bump pitch, not in a review. RR-1 to RR-5 came from a
+review of the lane's repair by a reviewer who had only the requirements, the
+specification and the interface.
 
 .. list-table::
    :header-rows: 1
@@ -445,3 +450,76 @@ covers each case in that lane.
      - the formal proof that the bus holds the write data in the cycle
        after each lane request (``make wdata-hold-proof``), and sign-off
        timing of ``response_checker``
+   * - LF-1
+     - A segment that goes on from its slot's kept window with 1 to 7 bytes
+       of it left, after the slot was reused in mid-line and a pause: the
+       window's first line took the flags of the line that holds the
+       position, whose end mark stopped the wait for the next window, so
+       bytes of the first word were compared with a stale window (wrong
+       verdict, missed delimiter).
+     - major
+     - The first line of a kept window takes the context flags only while
+       the position lies in it, and no attributes once it lies in the
+       second line (*Check lane*, *Template streams*).
+     - bench ``short``, kept-window cases in every lane with the
+       header-name flag clear and set
+   * - LF-2
+     - Beats that break the segment rules (an end without a start, two
+       starts, a start never ended, a count of 33 to 63) took the slot of
+       the lane's previous beat, merged with the next segments or left
+       extra queued bytes, which changed other connections' words and once
+       stopped the lane.
+     - major
+     - The ingress decides each beat's start against the beat before it,
+       closes a segment left open with an empty last word in its slot, and
+       takes a count above 32 as 32 (*Check lane*, *Ingress buffer and
+       gearbox*); the assertion ``continue_in_own_slot`` holds a continuing
+       beat to its own slot.
+     - bench ``errors``, malformed beats of idle connections among other
+       connections' traffic in every lane
+   * - LF-3
+     - The top's static drop read 1.66% on VDD at the planned 43.2 um
+       bump pitch, against its share of 1.5%.
+     - major
+     - The top's power grid is changed at the planned pitch (*Floorplan*,
+       *Power grid*).
+     - sign-off ``ir`` of ``response_checker`` and ``make ir-sum``
+   * - RR-1
+     - A lane whose beats alternate a start without end and a segment of
+       another connection spends 9 cycles a 8 on the closing words, so
+       ``seg_ready`` falls and the other lanes slow down.
+     - minor
+     - Not changed in the RTL: the cost falls only on traffic that breaks
+       the rules. The interface limits the full-rate promise to traffic
+       that keeps them and states the cycle a segment left open costs.
+     - listed under open items
+   * - RR-2
+     - The lane's counters and the connection's event words under
+       malformed beats were defined only in the lane chapter.
+     - minor
+     - The interface states how the lane takes each beat, and that the
+       connection's own event words are undefined.
+     - bench ``errors``, which checks that the beat counters count every
+       beat
+   * - RR-3
+     - A beat of another connection between the two beats of a segment
+       ends that segment, so the interrupted connection, not the beat in
+       between, gets undefined verdicts.
+     - minor
+     - The interface states it.
+     - none beyond the interface
+   * - RR-4
+     - The repaired text on kept windows read as if a window from byte 0
+       took the context flags for all its bytes.
+     - minor
+     - The text states that a window from byte 0 takes the flags that came
+       with it; the design did so already.
+     - every bench run, whose templates start at byte 0
+   * - RR-5
+     - A template line rewritten while a connection's segment ended in it:
+       the connection's next segment compares the new bytes under the
+       flags kept in its context from the old version.
+     - minor
+     - Not changed: a second flags read for each window does not fit the
+       window rate. The interface states it.
+     - listed under open items
