@@ -1,12 +1,12 @@
 source [file dirname [info script]]/outline.tcl
 
-# Flip-chip bumps sit on a 32.4 um checkerboard over the L, VDD where the column
+# Flip-chip bumps sit on a 43.2 um checkerboard over the L, VDD where the column
 # and row numbers add up even. Each bump lands between a VDD and a VSS strap of
 # M9, and its 16 um pad meets the M9 strap of its own net along the pad's
 # whole height, which the sources give as strap-wide squares edge to edge.
 # The notch belongs to the MAC and gets no bump. The pitch is derived in
 # doc/floorplan.rst.
-set bump_pitch 32.4
+set bump_pitch 43.2
 set pad 16.0
 set supply 0.7
 
