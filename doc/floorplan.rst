@@ -325,7 +325,7 @@ Power grid
 ~~~~~~~~~~
 
 The top's grid feeds its own rows and joins the partitions' grids, which end
-in horizontal M6 straps. Every pair of straps is VDD then VSS.
+in horizontal M6 straps. On every layer the straps of the two nets alternate.
 
 .. list-table::
    :header-rows: 1
@@ -351,28 +351,37 @@ in horizontal M6 straps. Every pair of straps is VDD then VSS.
      - 5.4
      - M7
    * - M7
-     - everywhere, over the partitions too
+     - top regions and channels
      - 0.544
      - 10.8
+     - M6, M8
+   * - M7
+     - over the partitions
+     - 0.544
+     - 2.7
      - partitions' M6, M8
    * - M8
      - everywhere
      - 1.6
-     - 10.8
+     - 5.4
      - M9
    * - M9
      - everywhere, the top's supply pins
      - 1.6
-     - 10.8
+     - 5.4
      - bumps
 
-The vias from M6 to M7 and from M7 to M8 are drawn at a cut pitch of
-0.078 um, and those from M8 to M9 at 0.114 um, which the kit's spacing rules
-for those cuts need. The platform gives M8 and M9 no resistance, so the drop
-analysis sets them to 8.4 and 8.9 mohm/um (M8, M9) first. The grid generator
-also makes pins of strap ends on the die's edge, on every layer, and these
-are removed, because the top is fed from above alone and its supply pins are
-its M9 straps.
+The M7 straps over the partitions form a grid of their own, placed with each
+partition from its lower left corner, which takes the place of the top's M7
+straps there. The top's signals use no M7 over the partitions, so the dense
+straps there cost no routing, while the top regions keep the wider pitch for
+the top's signals on M7. The vias from M6 to M7 and from M7 to M8 are drawn
+at a cut pitch of 0.078 um, and those from M8 to M9 at 0.114 um, which the
+kit's spacing rules for those cuts need. The platform gives M8 and M9 no
+resistance, so the drop estimate sets them to 8.4 and 8.9 mohm/um (M8, M9)
+first. The grid generator also makes pins of strap ends on the die's edge, on
+every layer, and these are removed, because the top is fed from above alone
+and its supply pins are its M9 straps.
 
 The static drop limit of 2.5% per rail is shared as 1.5% at the top, from the
 bumps to the partitions' M6 straps and the top's own cells, and 1.0% inside
@@ -381,33 +390,72 @@ each partition. The top's sign-off limits hold ``ir_drop_pct = 1.5``.
 Bumps
 ~~~~~
 
-The flip-chip bumps stand on a checkerboard of pitch p over the L, VDD where
-the column and row numbers add up even, so that each net has one bump in
-every 2p\ :sup:`2`. A bump's centre lies between a VDD and a VSS strap of M9,
-and its 16 um pad meets one M9 strap of its own net along the pad's whole
-height. Ten strap-wide squares edge to edge along that strap under the pad
-are the grid's sources for sign-off, and the bump centres are the sources of
-the drop estimate. No bump stands over
-the notch or less than half a pad from the die edge.
+The flip-chip bumps stand on a checkerboard of pitch p = 43.2 um over the L,
+VDD where the column and row numbers add up even, so that each net has one
+bump in every 2p\ :sup:`2`, 42 bumps for each net. A bump's centre lies
+midway between a VDD and a VSS strap of M9, and its 16 um pad covers three
+M9 straps of its own net along the pad's whole height. Ten strap-wide
+squares edge to edge along each of these straps under the pad are the grid's
+sources for sign-off (1,260 for each net), and the bump centres are the
+sources of the drop estimate. No bump stands over the notch or less than
+half a pad from the die edge.
 
 The pitch is derived from the drop of a sheet fed at a lattice of points.
-With the straps of each net 1.6 um wide every 10.8 um, the M8 and M9 mesh
-acts as a sheet of about 0.36 x 10.8 / 1.6 = 2.4 ohm per square in each
-direction. A bump feeds a cell of radius R = p x (2 / pi)\ :sup:`1/2`, and the
-drop from the pad's edge (r0 = 8 um) to the far side of the cell is about
+With the straps of each net 1.6 um wide every 5.4 um on M8 and on M9, at
+the 0.4 ohm per square that sign-off counts on those layers, the mesh acts
+as a sheet of about 0.4 x 5.4 / 1.6 = 1.35 ohm per square in each
+direction. A bump feeds a cell of radius R = p x (2 / pi)\ :sup:`1/2`, and
+the drop from the pad's edge (r0 = 8 um) to the far side of the cell is
+about
 
    dV = Rs x I / (2 pi) x (ln(R / r0) - 1/2),  with I = 2 p\ :sup:`2` x J.
 
-The lanes draw the densest current. The estimate below gives a lane about
-19 mW in 12,205 um2 with the first plan's lane outline, that is
-J = 2.2 A/mm2 at 0.7 V, and 1.3 A/mm2 with the present one. The mesh should keep
-to half of the top's 10.5 mV, leaving the rest for the vias down to the
-partitions' M6, the top's rails and a workload more active than the
-estimate. A pitch of 54 um gives 5.8 mV by the formula, and about twice that where a
-lane borders the notch or the die edge, which have no bumps beyond them. A
-pitch of 43.2 um, four M9 pitches, gives 3.0 mV, and it was chosen for the
-first plan. The routed top's sign-off then read more (below), and the pitch
-is now 32.4 um, three M9 pitches.
+The engine draws the densest current, 27.4 mW in 19,929 um2 on the
+workload, that is J = 2.0 A/mm2 at 0.7 V. A pitch of 54 um gives 3.0 mV by
+the formula, and about twice that where a partition borders the notch or
+the die edge, which have no bumps beyond them. A pitch of 43.2 um, eight M9
+pitches, gives 1.5 mV (0.22%), which leaves most of the top's 10.5 mV to the
+path from the mesh down to the partitions.
+
+That path sets the top's drop. Sign-off puts each partition's whole current
+on one node, joined to the middle of every one of its M6 supply pin straps,
+so the current runs along these straps (0.288 um wide, 1.3 ohm/um) to the
+nearest M7 strap of its net, along M7 (0.7 ohm/um) to the nearest M8 strap
+of its net, and then through the mesh. With M7 every 10.8 um and M8 and M9
+every 10.8 um for each net, the drop at the partitions' nodes was 0.57% to
+1.38%, highest at the engine, and followed the distance from a partition's
+middle to the nearest M7 strap of the net: 1.1 um at the lanes on the upper
+left gave 0.57% and 0.75% on VDD, and 2.6 to 4.3 um elsewhere gave 1.19% to
+1.38%. Taking the resistance of one layer out of that analysis lowered the
+engine's 1.37% to 0.22% for the partitions' M6 straps, 0.88% for M7 and
+0.87% for M8 and M9 together, and by about 0.03% for each layer of vias
+(``top-grid-1``). The grid therefore stands M7 every 2.7 um over the
+partitions, which keeps the run along any M6 strap to 1.35 um at most, and
+M8 every 5.4 um, which halves the run along M7. M9 every 5.4 um halves the
+mesh's resistance, and each pad meets three straps of its net in place of
+one. Neither M8 nor M9 carries a signal.
+
+.. list-table:: Static drop of the top at sign-off, 43.2 um pitch, 16 um pads (``top-grid-2``)
+   :header-rows: 1
+
+   * - Rail
+     - Worst node of the top
+     - Top's drop (limit 1.5%)
+     - Through both levels (limit 2.5%)
+   * - VDD
+     - ``u_script_engine``
+     - 0.404% (2.83 mV)
+     - 0.756% at the engine
+   * - VSS
+     - ``u_lane_1``
+     - 0.427% (2.99 mV)
+     - 0.678% at the engine
+
+The partitions draw 13.65 mW for each lane and 27.43 mW for the engine from
+their own runs, and the whole block 88.2 mW. The drop through both levels is
+``make ir-sum``: each partition's own worst drop (lane 0.303% on VDD and
+0.247% on VSS, engine 0.352% and 0.372%) added to the top's drop at its
+node. The worst of the top's own cells reads 0.32% on VDD and 0.30% on VSS.
 
 .. list-table:: Static drop of the top's grid, estimate
    :header-rows: 1
@@ -415,74 +463,72 @@ is now 32.4 um, three M9 pitches.
    * - Run
      - Outline (um)
      - Bump pitch (um)
-     - Bumps per net
+     - M8 and M9 pitch of each net (um)
      - Estimated power (mW)
      - VDD drop
      - VSS drop
    * - ``top-standin-ir-54``
      - 267.84 x 496.80
      - 54
-     - 15
+     - 10.8
      - 102.5
      - 1.62%
      - 1.33%
    * - ``top-standin-place-3``
      - 267.84 x 496.80
      - 43.2
-     - 27
+     - 10.8
      - 99.6
      - 0.66%
      - 0.71%
    * - ``top-standin-place-5``
      - 355.97 x 600.48
      - 43.2
-     - 42
+     - 10.8
      - 102.7
      - 0.66%
      - 0.38%
    * - ``top-standin-place-7``
      - 346.46 x 591.84
      - 43.2
-     - 42
+     - 10.8
      - 89.3
      - 0.33%
      - 0.42%
    * - ``top-place-1``
      - 346.46 x 591.84
      - 43.2
-     - 42
+     - 10.8
      - 83.7
      - 0.35%
      - 0.34%
+   * - ``top-grid-2``
+     - 346.46 x 591.84
+     - 43.2
+     - 5.4
+     - 89.5
+     - 0.21%
+     - 0.29%
 
 At 54 um the worst drop lay in lane 2, beside the notch. The first two runs
 used the partition outlines of the first plan (lanes 103.68 x 117.72 um),
 the third those of the first plan's arrangement with larger lanes, which draw
-the same power over a larger area, and the last two the present outlines with
-the engine at the inner corner, on stand-ins and on the partitions' abstracts. The estimate scales the top's own power per
-cell to the partitions, so its total moves with the top's netlist. The
-estimate runs
+the same power over a larger area, and the last three the present outlines
+with the engine at the inner corner, on stand-ins and on the partitions'
+abstracts. The estimate scales the top's own power per cell to the
+partitions, so its total moves with the top's netlist. The estimate runs
 ``make ir-response_checker``: the top's cells switch at an activity of 0.2 at
 the slow corner, each partition draws the top's power per cell times its
 planned cell count plus its memories (2 mW for each ``fakeram_256x128`` and
 1.2 mW for each other memory), and the current enters at the partitions' M6
-straps. Sign-off's drop check uses the workload's activity and each
-partition's own power instead. The flow writes the sign-off sources to
-``bump_sources.toml`` in the results folder, and the ``[power]`` table of the
-top's sign-off configuration holds them for the present outline. A new
-outline moves the bumps and needs that table written again.
-
-The first whole sign-off run of the routed top (``response_checker-signoff-1``)
-read 1.66% on VDD and 1.48% on VSS against the top's 1.5%, at the nodes
-where the analysis puts the script engine's and the lanes' whole power
-(27.4 mW and 13.7 mW each, from their own sign-off runs). That is a third
-more power in the engine than the estimate gave it, and sign-off counts
-0.4 ohm per square on M7 to M9 and fed each bump at three points of its
-strap. Two changes followed. The sources now cover the pad's whole contact
-with its strap (ten squares in place of three points), and the pitch went
-from 43.2 to 32.4 um, which gives each net 67 or 68 bumps in place of 42.
-The grid itself is unchanged. The result is in
-``response_checker-signoff-2``.
+straps. Sign-off's drop check uses the workload's activity, each partition's
+own power and the kit's resistances, and on the same layout it read nearly
+four times the estimate (1.38% against 0.38% on VDD with M8 and M9 every
+10.8 um, ``top-grid-1``), so the estimate only ranks grids. The flow writes
+the sign-off sources to ``bump_sources.toml`` in the results folder, and the
+``[power]`` table of the top's sign-off configuration holds them for the
+present outline and grid. A new outline or a new M9 pitch moves the sources
+and needs that table written again.
 
 Clock trunk
 ~~~~~~~~~~~

@@ -120,15 +120,14 @@ flip-chip bumps on M9 inside its outline, with no supply pins on its edges.
 The block routes signals on M2 to M7, and chip signals must go around it,
 not over it. The static IR-drop limit of 2.5% per rail is counted from the
 bumps, so the package and bump drop are the chip's own. The bumps stand on a
-checkerboard of 32.4 um pitch with 16 um pads, 67 for VDD and 68 for VSS,
-none over the notch (*Floorplan*, *Bumps*). The first plan's 43.2 um pitch
-gave 1.66% of drop at the top against its share of 1.5% in the routed
-block's first sign-off run, and the pitch was tightened for that reason.
-Through both levels, each partition's own worst drop added to the top's drop
-at that partition's node stays at most 1.610% on VDD and 1.501% on VSS, both
-at the engine, against the 2.5% of the specification (``make ir-sum`` on the
-reports of ``make-signoff-1``). The top's drop is read at one node for each
-partition, which carries the partition's whole current.
+checkerboard of 43.2 um pitch with 16 um pads, 42 for each net, none over
+the notch, and each pad meets three M9 straps of its net (*Floorplan*,
+*Bumps*). On that grid the top's drop is 0.404% on VDD and 0.427% on VSS
+against its share of 1.5%. Each partition's own worst drop added to the
+top's drop at that partition's node gives at most 0.756% on VDD and 0.678%
+on VSS, both at the engine, against the 2.5% of the specification
+(``make ir-sum`` in ``top-grid-2``). The top's drop is read at one node for
+each partition, which carries the partition's whole current.
 
 Scan
 ~~~~
@@ -343,8 +342,9 @@ Open points
      - frozen with the RTL: 346.464 um x 591.84 um, notch 173.232 um x
        295.92 um in the northeast quarter (*Floorplan*, *Frozen outline*)
    * - Bump sites
-     - 32.4 um checkerboard, 67 VDD and 68 VSS bumps, from the drop
-       analysis of the routed block; the chip's bump map must take them
+     - 43.2 um checkerboard of 16 um pads, 42 VDD and 42 VSS bumps, from
+       the drop analysis of the routed block; the chip's bump map must take
+       them
    * - Power per instance, and for eight
      - measured on each level's own workload at TT (see *Eight instances*)
    * - Hand-off views

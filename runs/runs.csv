@@ -81,3 +81,6 @@ metal-eco-signoff-2-top,response_checker,sign-off metal ECO,72.2,0.0,10.2,,0,,
 release-1-1,all,sign-off release,19.2,0.0,7.9,,0,,
 release-1-1-metal-eco,check_lane,sign-off metal ECO release,28.7,0.0,7.9,,0,8719.2,58.7
 release-1-1-handoff,all,hand-off views,,,,,,,
+top-grid-1,response_checker,detail route,42.2,0.0,10.8,2,580,3498.6,68.3
+top-grid-2,response_checker,detail route,82.5,0.0,12.0,11,580,3686.0,68.4
+top-grid-2-signoff,response_checker,sign-off power drop routing drc slack,85.0,0.0,11.2,,0,3686.0,68.4
