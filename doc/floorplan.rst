@@ -1149,7 +1149,7 @@ every arc and read as extra hold at the top.
      - M1 to M6 over the whole outline
      - M1 to M6 over the whole outline
    * - ports without an arc
-     - 58 unread inputs (``cfg_req_wdata``, ``in_side[31:19]``,
+     - 57 unread inputs (``cfg_req_wdata[31:1]``, ``in_side[31:19]``,
        ``tpl_flags[63:51]``) and ``scan_en``
      - 8 constant outputs (``tx_data[35:28]``) and ``scan_en``
 
