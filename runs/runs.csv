@@ -84,3 +84,7 @@ release-1-1-handoff,all,hand-off views,,,,,,,
 top-grid-1,response_checker,detail route,42.2,0.0,10.8,2,580,3498.6,68.3
 top-grid-2,response_checker,detail route,82.5,0.0,12.0,11,580,3686.0,68.4
 top-grid-2-signoff,response_checker,sign-off power drop routing drc slack,85.0,0.0,11.2,,0,3686.0,68.4
+make-signoff-5,check_lane,sign-off,42.5,0.0,7.9,,0,8830.4,59.3
+make-signoff-5,script_engine,sign-off,33.5,0.0,2.8,,0,1929.0,54.0
+make-signoff-5,response_checker,sign-off,51.0,0.0,7.4,,0,3380.6,7.0
+make-signoff-5-flat,response_checker,flat timing,33.7,0.0,7.4,,,,

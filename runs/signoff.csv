@@ -2,18 +2,18 @@ name,figure,value
 check_lane,bench_context_loop_cycles,4
 check_lane,bench_ingress_gbps,217.69
 check_lane,bench_template_latency_cycles,9
-check_lane,cell_area_um2,8698.12
+check_lane,cell_area_um2,8830.36
 check_lane,core_area_um2,19772.8
 check_lane,die_area_um2,20384.9
 check_lane,excepted_endpoints,0
 check_lane,exceptions,2
-check_lane,hold_slack_ns,0.007878
+check_lane,hold_slack_ns,0.007934
 check_lane,period_ns,1.176
-check_lane,power_mw,13.6461
-check_lane,setup_slack_ns,0.046121
-check_lane,synth_cells,39446
-check_lane,timed_endpoints,53332
-check_lane,wire_length_um,383317
+check_lane,power_mw,13.7269
+check_lane,setup_slack_ns,0.042528
+check_lane,synth_cells,39617
+check_lane,timed_endpoints,53390
+check_lane,wire_length_um,385290
 check_lane_eco,bench_context_loop_cycles,4
 check_lane_eco,bench_ingress_gbps,217.69
 check_lane_eco,bench_template_latency_cycles,9
@@ -47,19 +47,19 @@ check_lane_metal_eco,wire_length_um,387307
 response_checker,bench_context_loop_cycles,4
 response_checker,bench_ingress_gbps,217.69
 response_checker,bench_template_latency_cycles,9
-response_checker,cell_area_um2,3227.22
+response_checker,cell_area_um2,3380.61
 response_checker,core_area_um2,120313
 response_checker,die_area_um2,205051
 response_checker,excepted_endpoints,8
 response_checker,exceptions,6
-response_checker,hold_slack_ns,0.010219
+response_checker,hold_slack_ns,0.007446
 response_checker,max_delays_ns,1.176
 response_checker,period_ns,1.176
-response_checker,power_mw,88.3309
-response_checker,setup_slack_ns,0.0722
+response_checker,power_mw,88.6732
+response_checker,setup_slack_ns,0.05102
 response_checker,synth_cells,11104
-response_checker,timed_endpoints,19954
-response_checker,wire_length_um,636923
+response_checker,timed_endpoints,19962
+response_checker,wire_length_um,639017
 response_checker_eco,bench_context_loop_cycles,4
 response_checker_eco,bench_ingress_gbps,217.69
 response_checker_eco,bench_template_latency_cycles,9
@@ -103,7 +103,7 @@ script_engine,excepted_endpoints,0
 script_engine,exceptions,2
 script_engine,hold_slack_ns,0.002842
 script_engine,period_ns,1.176
-script_engine,power_mw,27.426
+script_engine,power_mw,27.4365
 script_engine,setup_slack_ns,0.033479
 script_engine,synth_cells,8867
 script_engine,timed_endpoints,14941
