@@ -150,17 +150,16 @@ stitched in the layout, with ``scan_en`` high for the whole of a shift.
      - 1,314 and 1,313
    * - 11:4
      - check lanes 0 to 3, two chains each
-     - 6,396 each
+     - 6,403 each
 
 Every partition chain runs from the top's ``scan_in`` port straight to the
 partition and back to the top's ``scan_out`` port, through buffers only.
-A full load takes 6,396 shift cycles, 64.0 us at 100 MHz. Every stage drives
+A full load takes 6,403 shift cycles, 64.0 us at 100 MHz. Every stage drives
 its next stage from its inverted output, so a chain of odd length inverts
 its data. The chain lengths are those of the routed databases of commit
-5873636, on which the project's shift check passed for all twelve chains
-(*Verification of the response checker*, *Scan shift check*). That lane did
-not yet hold ``COMPARE_CONTROL``, and the lane's new layout sets its chain
-lengths again.
+fafe821, on which the project's shift check passed for all twelve chains
+(``make-signoff-5``; *Verification of the response checker*, *Scan shift
+check*).
 
 Eight instances
 ~~~~~~~~~~~~~~~
@@ -279,7 +278,7 @@ slack, on an unconstrained endpoint, on a net without parasitics where one
 is needed, or when it ends without a verdict; ``make flat-timing-check``
 shows each of these on a bad input.
 
-.. list-table:: Flat timing on the sign-off runs of ``release-1`` (commit 2f5b310)
+.. list-table:: Flat timing on the sign-off runs of ``make-signoff-5`` (commit fafe821)
    :header-rows: 1
 
    * - Mode, corner
@@ -287,33 +286,30 @@ shows each of these on a bad input.
      - Hold slack
      - Verdict
    * - func, SS
-     - +19.2 ps
-     - +17.7 ps
+     - +33.7 ps
+     - +19.6 ps
      - pass
    * - func, FF
-     - +222.2 ps
-     - +7.9 ps
+     - +250.0 ps
+     - +7.4 ps
      - pass
    * - shift, SS
-     - +548.4 ps
-     - +17.7 ps
+     - +529.3 ps
+     - +19.6 ps
      - pass
    * - shift, FF
-     - +796.9 ps
-     - +7.9 ps
+     - +771.3 ps
+     - +7.4 ps
      - pass
 
 No path misses, and no endpoint is unconstrained. The worst setup path in
 functional mode is lane 1's last scan flip-flop of chain 1
-(``u_registers.cfg_rsp_rdata[7]``) through its port buffer and the top's
+(``u_registers.cfg_rsp_rdata[12]``) through its port buffer and the top's
 buffers to ``scan_out[7]`` on the south edge, against the output budget;
-the worst register-to-register path is inside each lane, at +50.4 ps. In
-shift mode the reset synchronizers' inputs are the worst setup paths
-(+548.4 ps). The worst hold paths are scan links inside the lanes: +17.7 ps
-at SS and +7.9 ps at FF, as in the lane's own sign-off run.
-
-These figures are of the lane without the header-name fold and
-``COMPARE_CONTROL``. No flat timing of the lane's new layout is recorded yet.
+the worst register-to-register path is inside each lane, at +47.2 ps. The
+worst hold path at FF is a scan link between two of the top's template data
+registers (+7.4 ps), and inside the lanes +7.9 ps, as in the lane's own
+sign-off run.
 
 Open points
 -----------
@@ -333,7 +329,7 @@ Open points
    * - Power per instance, and for eight
      - measured on each level's own workload at TT (see *Eight instances*)
    * - Hand-off views
-     - no hand-off of the lane's new layout is recorded yet. In the release
+     - ``make handoff`` has not been run on the current layouts. In the release
        runs (``handoff-2``, commit 2f5b310, and ``release-1-1``, commit
        f5c9e9a) the partitions' LEF and Liberty and every level's DEF
        equalled what sign-off judged, and the GDS differed only in their
@@ -342,10 +338,11 @@ Open points
      - see *Scan*
    * - Sign-off of the lane with the header-name rule and
        ``COMPARE_CONTROL``
-     - the lane's new layout and the top with it are still to be signed
-       off. Laid out as ECOs at commit f5c9e9a, both changes gave SIGNOFF
-       PASS at both levels under the release bars (``release-1-1``;
-       *Header-name ECO*, *Metal-only ECO*)
+     - SIGNOFF PASS at all three levels with every project check passing
+       (``make-signoff-5``, commit fafe821); no release run yet. Laid out
+       as ECOs at commit f5c9e9a, both changes gave SIGNOFF PASS at both
+       levels under the release bars (``release-1-1``; *Header-name ECO*,
+       *Metal-only ECO*)
    * - DRC coverage
      - the sign-off command's deck runs on a fifth of each die's windows,
        drawn at random; the chip's own full-die DRC of the merged GDS is

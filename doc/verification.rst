@@ -577,14 +577,15 @@ runs.
 Results
 -------
 
-The lane's RTL, bench and model of commit 7213918 are the metal-only ECO's
-patched copies of commit f5c9e9a, whose bench the sign-off command ran in
-``release-1-1``. The bench passed, ``workload`` gave 217.69 Gb/s, a template
-latency of 9 cycles and a context loop of 4 cycles, the lane's coverage was
-100% of lines and 99.76% of branches with 90% of mutants killed (80% in
-control logic), and the top's 100%, 99.86%, 86.7% and 90%. The lane's
-surviving mutants in ``metal-eco-signoff-2`` lie in ``lane_fetch`` and
-``lane_context``, none in the fold or the register.
+The sign-off command ran the bench, mutants and coverage of the RTL, bench
+and model of commit fafe821 at every level in ``make-signoff-5``. The bench
+passed, ``workload`` gave 217.69 Gb/s, a template latency of 9 cycles and a
+context loop of 4 cycles, and the runs took 31.7 s of the lane's 40 s in
+Verilator. The lane's coverage was 100% of lines and 99.77% of branches with
+90% of mutants killed (80% in control logic), the engine's 100%, 100%, 96.7%
+and 85%, and the top's 100%, 99.86%, 86.7% and 90%. The kept-window cases of
+``short`` and the malformed beats of ``errors`` fail on the lane before its
+repair (*Checking the bench*).
 
 The tables and figures below are for the RTL of commit a671712 and the bench
 of commit 8ee25b5, which had neither the header-name rule nor
