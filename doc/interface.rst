@@ -597,7 +597,7 @@ against either step.
    * - 0x004
      - ``SEGMENTS``
      - RC
-     - segments taken
+     - segments taken, counted as beats with the start flag
    * - 0x008
      - ``VERDICTS``
      - RC
