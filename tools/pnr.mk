@@ -50,6 +50,9 @@ pnr_chain_finish = $(call pnr_first_stages,$(1)) cts grt route finish
 
 pnr_script = $(PNR_TOOL) -exit -no_init -threads $(PNR_THREADS)
 
+# picture stage, as 6_final for the routed layout
+IMAGE_STAGE ?= 3_place
+
 # picture groups, first match wins
 IMAGE_GROUPS_check_lane = spare_* u_context.* u_compare.* u_ingress.* u_fetch.* u_capture.* u_fields.* u_events.*
 IMAGE_GROUPS_script_engine = u_fetch.* u_align.* u_steps.* u_load.* u_registers.*
@@ -122,11 +125,11 @@ abstract-$(1):
 	ls $(PNR_BUILD)/$(1)/abstract
 
 def-$(1):
-	echo "read_db $(call pnr_results,$(1))/3_place.odb; write_def $(call pnr_results,$(1))/3_place.def" > $(call pnr_work,$(1))/write_def.tcl
+	echo "read_db $(call pnr_results,$(1))/$(IMAGE_STAGE).odb; write_def $(call pnr_results,$(1))/$(IMAGE_STAGE).def" > $(call pnr_work,$(1))/write_def.tcl
 	$(pnr_script) $(call pnr_work,$(1))/write_def.tcl
 
 image-$(1): def-$(1)
-	cd $(PNR_ROOT) && DESIGN_DEF=$(call pnr_results,$(1))/3_place.def \
+	cd $(PNR_ROOT) && DESIGN_DEF=$(call pnr_results,$(1))/$(IMAGE_STAGE).def \
 	  LEF_FILES="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)" \
 	  IMAGE_GROUPS="$(IMAGE_GROUPS_$(1))" IMAGE_FILE=$(or $(IMAGE_FILE),$(PNR_ROOT)/doc/images/$(1)_placed.png) \
 	  klayout -zz -r scripts/placed_image.py
