@@ -47,6 +47,8 @@ module response_checker_tb;
   // a start command gets its transmit request about 10 cycles after the access begins, so
   // this bound only tells a slow answer from none
   localparam int START_TRANSMIT_BOUND = 200;
+  // a lane that a malformed beat holds up shows as a drain that takes longer than this
+  localparam int RUNNING_DRAIN_BOUND = 600;
   localparam int WINDOW_LATENCY_LIMIT = 12;
   localparam int WINDOW_LATENCY_ALONE = 7;
   localparam int WINDOW_LATENCY_LOADING_BOUND = 23;
@@ -242,8 +244,18 @@ module response_checker_tb;
   int stray_beats [LANES][$];
   int stray_percent;
 
-  // connections whose own event words and transmit requests are not judged
+  // connections whose own event words and transmit requests are not judged, and what they made
   bit unjudged [CONNECTIONS];
+  longint unsigned unjudged_events [LANES];
+  longint unsigned unjudged_verdicts [LANES];
+  longint unsigned unjudged_passes;
+  longint unsigned unjudged_fails;
+  longint unsigned unjudged_transmits;
+
+  // per lane, the connection whose first beat without the end flag is still open, or -1, and
+  // the beats of judged connections that ended such a segment of an unjudged one
+  int open_first [LANES];
+  longint interruptions;
 
   // response policy
   int field_min;
@@ -437,6 +449,15 @@ module response_checker_tb;
     last_event_cycle = cycle;
     last_event_lane = lane;
     if (unjudged[int'(word[60:50])]) begin
+      unjudged_events[lane]++;
+      if (word[63:61] == EVENT_VERDICT) begin
+        unjudged_verdicts[lane]++;
+        if (word[40:38] == 3'd0) begin
+          unjudged_passes++;
+        end else begin
+          unjudged_fails++;
+        end
+      end
       return;
     end
     message = model.check_event(word);
@@ -450,6 +471,8 @@ module response_checker_tb;
 
   function automatic void observe_beat();
     int connection;
+    int lane;
+    bit continues;
     string message;
     connection = int'(seg_side[10:0]);
     beats_in++;
@@ -466,11 +489,18 @@ module response_checker_tb;
     if (core_flush) begin
       return;
     end
+    lane = connection % LANES;
+    continues = !seg_side[17] && open_first[lane] == connection;
+    if (open_first[lane] >= 0 && !continues && unjudged[open_first[lane]] && !unjudged[connection]) begin
+      interruptions++;
+    end
+    open_first[lane] = (continues || seg_side[18]) ? -1 : connection;
 
-    // counted as taken, and kept from the model's segments
+    // counted as taken, and SEGMENTS counts its start flags, but kept from the model's segments
     if (unjudged[connection]) begin
       model.ingress_beats++;
       model.lane_beats[connection % LANES]++;
+      model.lane_segments[connection % LANES] += seg_side[17];
       return;
     end
     message = model.beat(connection, int'(seg_side[16:11]), seg_side[17], seg_side[18], seg_data);
@@ -498,6 +528,7 @@ module response_checker_tb;
 
     // still numbered with every other request
     if (unjudged[connection]) begin
+      unjudged_transmits++;
       if (word[34:28] != 7'(model.tx_sequence)) begin
         fail($sformatf("transmit request %016h carries sequence number %0d, expected %0d", word, word[34:28],
                        model.tx_sequence));
@@ -922,6 +953,16 @@ module response_checker_tb;
     end
   endfunction
 
+  function automatic void clear_unjudged_counts();
+    for (int lane = 0; lane < LANES; lane++) begin
+      unjudged_events[lane] = 0;
+      unjudged_verdicts[lane] = 0;
+    end
+    unjudged_passes = 0;
+    unjudged_fails = 0;
+    unjudged_transmits = 0;
+  endfunction
+
   function automatic void clear_traffic();
     for (int connection = 0; connection < CONNECTIONS; connection++) begin
       pending_bytes[connection].delete();
@@ -935,6 +976,7 @@ module response_checker_tb;
       lane_beat_data[lane].delete();
       lane_beat_side[lane].delete();
       recent_connections[lane].delete();
+      open_first[lane] = -1;
       stray_data[lane].delete();
       stray_side[lane].delete();
       stray_beats[lane].delete();
@@ -1422,6 +1464,7 @@ module response_checker_tb;
     core_assert_cycle = cycle;
     clear_traffic();
     model.core_reset();
+    clear_unjudged_counts();
     exact_set = '{default: 1'b0};
     start_registers_known = 1'b0;
     repeat (length) begin
@@ -1697,6 +1740,7 @@ module response_checker_tb;
     segment_switches = 0;
     segment_returns_after_one = 0;
     segment_returns_after_two = 0;
+    interruptions = 0;
     last_event_cycle = -10;
     last_event_lane = 0;
     merge_switches = 0;
@@ -1726,6 +1770,7 @@ module response_checker_tb;
       unjudged[connection] = 1'b0;
     end
     clear_traffic();
+    clear_unjudged_counts();
     default_policy();
     model = new();
 
