@@ -909,6 +909,7 @@
 
     // beats that break the segment rules, after which only the beat counters are exact
     malformed_beats();
+    malformed_running();
     finish_run(1'b0, 1'b0);
   endtask
 
@@ -1134,6 +1135,348 @@
                     (lane < LANES) ? model.lane_beats[lane] : model.ingress_beats,
                     (lane < LANES) ? $sformatf("lane %0d BEATS after malformed beats", lane) : "INGRESS_BEATS after malformed beats");
     end
+  endtask
+
+  // beats that break the segment rules from connections with a running dialog, while other
+  // connections of the same lanes and of the other lanes run checked dialogs to their end
+
+  // kinds: 0 a first beat never continued, 1 an end without a start, 2 neither flag, 3 both flags
+  // with a count above 32, 4 a first beat with a count above 32 and its end, 5 two first beats
+  // and an end, 6 a first beat and its end, between which the caller puts a beat of another
+  // connection, 7 a first beat and then a beat with both flags. the bytes are the connection's
+  // own answers to its step, so that its dialog goes on inside the group
+  function automatic void running_group(int connection, int kind, output bit [255:0] beats [$],
+                                        output bit [31:0] sides [$]);
+    int counts [$];
+    bit [1:0] starts_ends [$];
+    bit [7:0] stream [$];
+    bit [7:0] bytes [$];
+    int lengths [$];
+    case (kind)
+      0: begin
+        counts = {32};
+        starts_ends = {2'b10};
+      end
+      1: begin
+        counts = {random_range(1, 32)};
+        starts_ends = {2'b01};
+      end
+      2: begin
+        counts = {random_range(1, 32)};
+        starts_ends = {2'b00};
+      end
+      3: begin
+        counts = {random_range(33, 63)};
+        starts_ends = {2'b11};
+      end
+      4: begin
+        counts = {random_range(33, 63), random_range(1, 32)};
+        starts_ends = {2'b10, 2'b01};
+      end
+      5: begin
+        counts = {32, 32, random_range(1, 32)};
+        starts_ends = {2'b10, 2'b10, 2'b01};
+      end
+      6: begin
+        counts = {32, random_range(1, 32)};
+        starts_ends = {2'b10, 2'b01};
+      end
+      default: begin
+        counts = {32, random_range(1, 32)};
+        starts_ends = {2'b10, 2'b11};
+      end
+    endcase
+    while (stream.size() < 32 * counts.size()) begin
+      build_response(model.dialogs[connection].line, bytes, lengths);
+      stream = {stream, bytes};
+    end
+    beats.delete();
+    sides.delete();
+    foreach (counts[index]) begin
+      bit [255:0] data;
+      for (int position = 0; position < 32; position++) begin
+        data[8 * position +: 8] = stream[32 * index + position];
+      end
+      beats.push_back(data);
+      sides.push_back(side_word(connection, counts[index], starts_ends[index][1], starts_ends[index][0]));
+    end
+  endfunction
+
+  function automatic void push_direct(bit [255:0] data, bit [31:0] side);
+    direct_data.push_back(data);
+    direct_side.push_back(side);
+    direct_outstanding++;
+  endfunction
+
+  // steps 72 and 74 on lines of their numbers: a two-line template of 44 bytes with two fields,
+  // then a 20-byte template with one, after which the dialog ends
+  task automatic running_dialogs();
+    int captures [$];
+    int masked [$];
+    captures = {9, 30};
+    masked = {17};
+    define_template(72, 44, captures, masked);
+    captures = {11};
+    masked = {};
+    define_template(74, 20, captures, masked);
+    define_step(72, 74, 74, 74, 74, 1'b0, 1'b0, 28'h170_0048);
+    define_step(74, 0, 0, 0, 0, 1'b1, 1'b1, 28'h170_004A);
+    load_all();
+  endtask
+
+  // in each lane, connection a on step 70 sends each kind once: at the start of its step, with
+  // a response cut inside its field, or right after a verdict with tx_ready holding its next
+  // step. y of the same lane answers its step 72 right behind a's beats or 30 cycles after them,
+  // or between the two beats of kind 6, and z of the next lane puts its beats between a's. y
+  // and z then answer step 74, which ends their dialogs
+  task automatic malformed_running_cases();
+    int a;
+    int y;
+    int z;
+    int state;
+    bit pause;
+    int split;
+    bit [255:0] beats [$];
+    bit [31:0] sides [$];
+    bit [255:0] other_data [$];
+    bit [31:0] other_side [$];
+    bit [7:0] bytes [$];
+    bit [7:0] answer_y [$];
+    int lengths [$];
+    default_policy();
+    ingress_enabled = 1'b0;
+    for (int kind = 0; kind < 8; kind++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        a = 1728 + 4 * kind + lane;
+        y = 200 + lane;
+        z = 240 + (lane + 1) % LANES;
+        state = (kind + lane) % 3;
+        pause = lane % 2;
+        start_in_time(y, 72, 28'h170_0048, 0);
+        start_in_time(z, 72, 28'h170_0048, 0);
+        start_in_time(a, 70, 28'h170_0046, 0);
+        unjudged[a] = 1'b1;
+
+        // a's dialog before the group
+        field_response(random_range(0, 6), bytes);
+        if (state == 1) begin
+          split = random_range(1, bytes.size() - 3);
+          send_direct(a, bytes[0:split - 1]);
+        end else if (state == 2) begin
+          tx_ready = 1'b0;
+          send_direct(a, bytes);
+        end
+
+        // a's group with z's beats between its beats
+        running_group(a, kind, beats, sides);
+        answer(z, bytes, lengths);
+        other_data.delete();
+        other_side.delete();
+        split_segment(z, bytes, other_data, other_side);
+        answer(y, answer_y, lengths);
+        split = (kind == 6) ? random_range(1, 32) : random_range(1, answer_y.size());
+        foreach (beats[index]) begin
+          push_direct(beats[index], sides[index]);
+          if (other_data.size() > 0) begin
+            push_direct(other_data.pop_front(), other_side.pop_front());
+          end
+          if (kind == 6 && index == 0) begin
+            if (pause) begin
+              wait_direct_sent();
+              wait_cycles(30);
+            end
+            send_direct(y, answer_y[0:split - 1]);
+          end
+        end
+        while (other_data.size() > 0) begin
+          push_direct(other_data.pop_front(), other_side.pop_front());
+        end
+        if (kind != 6) begin
+          if (pause) begin
+            wait_direct_sent();
+            wait_cycles(30);
+          end
+          send_direct(y, answer_y[0:split - 1]);
+        end
+        if (split < answer_y.size()) begin
+          send_direct(y, answer_y[split:$]);
+        end
+        if (state == 2) begin
+          wait_direct_sent();
+          wait_cycles(20);
+          tx_ready = 1'b1;
+        end
+        wait_drain(RUNNING_DRAIN_BOUND);
+
+        // the ends of y's and z's dialogs
+        answer(y, bytes, lengths);
+        send_direct(y, bytes);
+        answer(z, bytes, lengths);
+        send_direct(z, bytes);
+        wait_drain(RUNNING_DRAIN_BOUND);
+        require(model.connection_state(y) == STATE_DONE && model.connection_state(z) == STATE_DONE,
+                $sformatf("connections %0d and %0d did not end their dialogs beside the kind %0d beats of %0d",
+                          y, z, kind, a));
+      end
+    end
+    ingress_enabled = 1'b1;
+  endtask
+
+  // eight connections a lane run the dialog of steps 72 and 74 in segments of any length with
+  // pauses, some with tx_ready low. twelve running connections a lane on steps 70 and 71 send
+  // one group each among their segments, after part of a response, after a whole one or at
+  // the start of their step, with the group's first beat apart from the rest so that other
+  // segments come between them. one more dialog a lane closes the traffic
+  task automatic malformed_running_traffic();
+    int a;
+    int state;
+    int length;
+    longint deadline;
+    longint interruptions_before;
+    bit [255:0] beats [$];
+    bit [31:0] sides [$];
+    bit [255:0] prefix_data [$];
+    bit [31:0] prefix_side [$];
+    bit [7:0] bytes [$];
+    int lengths [$];
+    default_policy();
+    segment_any_length = 1'b1;
+    empty_field_percent = 20;
+    ingress_enabled = 1'b0;
+    for (int group = 0; group < 12; group++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        a = 1792 + 4 * group + lane;
+        state = group % 3;
+        start_in_time(a, 70 + (group / 3) % 2, 28'h171_0046 + 28'((group / 3) % 2), 0);
+        unjudged[a] = 1'b1;
+        answer(a, bytes, lengths);
+        prefix_data.delete();
+        prefix_side.delete();
+        if (state == 1) begin
+          length = random_range(1, bytes.size() - 1);
+          split_segment(a, bytes[0:length - 1], prefix_data, prefix_side);
+        end else if (state == 2) begin
+          split_segment(a, bytes, prefix_data, prefix_side);
+        end
+        if (prefix_data.size() > 0) begin
+          stray_data[lane] = {stray_data[lane], prefix_data};
+          stray_side[lane] = {stray_side[lane], prefix_side};
+          stray_beats[lane].push_back(prefix_data.size());
+        end
+        running_group(a, random_below(8), beats, sides);
+        foreach (beats[index]) begin
+          stray_data[lane].push_back(beats[index]);
+          stray_side[lane].push_back(sides[index]);
+        end
+        stray_beats[lane].push_back(1);
+        if (beats.size() > 1) begin
+          stray_beats[lane].push_back(beats.size() - 1);
+        end
+      end
+    end
+    for (int connection = 260; connection < 292; connection++) begin
+      start_in_time(connection, 72, 28'h172_0048, 2);
+    end
+    stray_percent = 25;
+    interruptions_before = interruptions;
+    deadline = cycle + 20000;
+    while ((!traffic_idle() || model.events_outstanding() != 0 || model.tx_outstanding() != 0) && cycle < deadline) begin
+      ingress_enabled = 1'b1;
+      wait_cycles(random_range(4, 40));
+      ingress_enabled = 1'b0;
+      tx_ready = random_below(2);
+      wait_cycles(random_range(10, 40));
+      tx_ready = 1'b1;
+    end
+    ingress_enabled = 1'b1;
+    wait_drain(4000);
+    stray_percent = 0;
+    require(interruptions - interruptions_before >= 4,
+            $sformatf("only %0d segments of running connections were ended by other connections' beats",
+                      interruptions - interruptions_before));
+    for (int connection = 260; connection < 292; connection++) begin
+      require(model.connection_state(connection) == STATE_DONE,
+              $sformatf("connection %0d did not end its dialog among malformed beats", connection));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_in_time(300 + lane, 72, 28'h172_0048, 2);
+    end
+    wait_drain(RUNNING_DRAIN_BOUND);
+    for (int lane = 0; lane < LANES; lane++) begin
+      require(model.connection_state(300 + lane) == STATE_DONE,
+              $sformatf("connection %0d did not end its dialog after malformed beats", 300 + lane));
+    end
+  endtask
+
+  // what stays exact: every beat and start flag, every word, verdict and transmit request that
+  // came out, and the sums of the lanes' counters against the block's
+  task automatic malformed_counters();
+    bit [31:0] data;
+    longint unsigned lane_sum [3];
+    longint unsigned block [5];
+    longint unsigned unjudged_words;
+    longint unsigned unjudged_results;
+    bit [15:0] addresses [5];
+    string names [5];
+    lane_sum = '{0, 0, 0};
+    unjudged_words = 0;
+    unjudged_results = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(lane_address(lane, LANE_BEATS), data);
+      require(data == 32'(model.lane_beats[lane]),
+              $sformatf("lane %0d BEATS reads %0d, expected %0d", lane, data, model.lane_beats[lane]));
+      lane_sum[0] += data;
+      check_counter(lane_address(lane, LANE_SEGMENTS), model.lane_segments[lane],
+                    $sformatf("lane %0d SEGMENTS (beats with the start flag)", lane));
+      reg_read(lane_address(lane, LANE_EVENTS), data);
+      require(data == 32'(model.lane_events[lane] + unjudged_events[lane]),
+              $sformatf("lane %0d EVENTS reads %0d, %0d words came out", lane, data,
+                        model.lane_events[lane] + unjudged_events[lane]));
+      lane_sum[1] += data;
+      reg_read(lane_address(lane, LANE_VERDICTS), data);
+      require(data == 32'(model.lane_verdicts[lane] + unjudged_verdicts[lane]),
+              $sformatf("lane %0d VERDICTS reads %0d, %0d verdict words came out", lane, data,
+                        model.lane_verdicts[lane] + unjudged_verdicts[lane]));
+      lane_sum[2] += data;
+      unjudged_words += unjudged_events[lane];
+      unjudged_results += unjudged_verdicts[lane];
+    end
+    addresses = '{ADDRESS_INGRESS_BEATS, ADDRESS_EVENT_WORDS, ADDRESS_VERDICTS_PASS, ADDRESS_VERDICTS_FAIL,
+                  ADDRESS_TX_REQUESTS};
+    names = '{"INGRESS_BEATS", "EVENT_WORDS", "VERDICTS_PASS", "VERDICTS_FAIL", "TX_REQUESTS"};
+    block = '{model.ingress_beats, model.event_words + unjudged_words, model.verdicts_pass + unjudged_passes,
+              model.verdicts_fail + unjudged_fails, model.tx_requests + unjudged_transmits};
+    foreach (addresses[index]) begin
+      reg_read(addresses[index], data);
+      require(data == 32'(block[index]), $sformatf("%s reads %0d after malformed beats, expected %0d",
+                                                   names[index], data, block[index]));
+      block[index] = data;
+    end
+    require(block[0] == lane_sum[0], $sformatf("INGRESS_BEATS %0d is not the sum %0d of the lanes' BEATS",
+                                               block[0], lane_sum[0]));
+    require(block[1] == lane_sum[1], $sformatf("EVENT_WORDS %0d is not the sum %0d of the lanes' EVENTS",
+                                               block[1], lane_sum[1]));
+    require(block[2] + block[3] == lane_sum[2],
+            $sformatf("VERDICTS_PASS and VERDICTS_FAIL give %0d, the lanes' VERDICTS %0d", block[2] + block[3],
+                      lane_sum[2]));
+
+    // the running connections sit on steps that never end, so each of their verdicts makes a request
+    require(unjudged_transmits == unjudged_results,
+            $sformatf("connections with malformed beats made %0d verdicts and %0d transmit requests",
+                      unjudged_results, unjudged_transmits));
+  endtask
+
+  task automatic malformed_running();
+    running_dialogs();
+    malformed_running_cases();
+    malformed_running_traffic();
+    wait_drain(4000);
+    wait_cycles(200);
+    malformed_counters();
+    $display("connections with malformed beats: %0d event words, %0d verdicts, %0d transmit requests, %0d segments ended by a judged beat",
+             unjudged_events[0] + unjudged_events[1] + unjudged_events[2] + unjudged_events[3],
+             unjudged_verdicts[0] + unjudged_verdicts[1] + unjudged_verdicts[2] + unjudged_verdicts[3],
+             unjudged_transmits, interruptions);
   endtask
 
   // register access
