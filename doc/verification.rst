@@ -319,6 +319,31 @@ Runs
        every word matches its lane's order; words of different lanes follow
        each other at least once
 
+The last part of ``errors`` sends beats against the segment rules from
+connections whose dialog is running. In every lane such a connection sends
+each of eight groups once: a first beat never continued, an end without a
+start, a beat with neither flag, a count of 33 to 63 with both flags, such a
+count on a first beat followed by its end, two first beats and an end, a
+first beat and a beat with both flags, and a first beat and its end with a
+segment of another connection of the lane between them. The beats carry the
+connection's own answers, and a group comes at the start of its step, inside
+a response with its field open, or after a verdict while ``tx_ready`` holds
+the next step. A connection of the next lane sends its beats between the
+group's, and one of the same lane answers right behind the group or 30 cycles
+after it. Both run a two-step dialog to its end. Then 48 running connections
+send one group each among the segments of 32 connections that run the same
+dialog with pauses, with the first beat of each group sent apart so that
+other segments end it. Only the running connections' own words and transmit
+requests are dropped, and each directed case must drain within 600 cycles.
+At the end
+each lane's ``BEATS``, ``SEGMENTS``, ``EVENTS`` and ``VERDICTS`` must equal the
+beats, the beats with the start flag, the event words and the verdict words
+of that lane, the block counters must equal the totals seen at the ports and
+the sums of the lanes' counters, and the running connections must have made
+one transmit request for each verdict, since their steps never end. A copy of
+the lane that counts ``SEGMENTS`` by its own segment rule fails this check in
+every lane.
+
 Header names and exact case
 ---------------------------
 
