@@ -475,8 +475,9 @@ specification and the interface.
        takes a count above 32 as 32 (*Check lane*, *Ingress buffer and
        gearbox*); the assertion ``continue_in_own_slot`` holds a continuing
        beat to its own slot.
-     - bench ``errors``, malformed beats of idle connections among other
-       connections' traffic in every lane
+     - bench ``errors``, malformed beats of idle connections and of
+       connections with a running dialog among other connections' traffic
+       in every lane
    * - LF-3
      - The top's static drop read 1.66% on VDD at the planned 43.2 um
        bump pitch, against its share of 1.5%.

@@ -254,12 +254,14 @@ Runs
        connections per lane on two one-line templates with segments of 1 to
        64 bytes and pauses, with 14 groups of such beats per lane among
        their segments. Every case and both ends of the random part begin
-       with start commands.
+       with start commands. Last, the same kinds from connections whose
+       dialog is running (described below the table).
      - interface
      - every word of the connections that keep the rules matches; at least
        one mismatch and one finished dialog; every start command after
        malformed beats gets its transmit request within 200 cycles; the
-       beat counters count every beat
+       beat counters count every beat; after the running connections'
+       beats, every lane and block counter and the sums of the counters
    * - ``axi``
      - Every register; partial strobes; unused offsets and addresses in no
        block; write-only registers read; channel order and held responses;
@@ -335,14 +337,15 @@ send one group each among the segments of 32 connections that run the same
 dialog with pauses, with the first beat of each group sent apart so that
 other segments end it. Only the running connections' own words and transmit
 requests are dropped, and each directed case must drain within 600 cycles.
-At the end
-each lane's ``BEATS``, ``SEGMENTS``, ``EVENTS`` and ``VERDICTS`` must equal the
+At the end each lane's ``BEATS``, ``SEGMENTS``, ``EVENTS`` and ``VERDICTS`` must equal the
 beats, the beats with the start flag, the event words and the verdict words
 of that lane, the block counters must equal the totals seen at the ports and
 the sums of the lanes' counters, and the running connections must have made
 one transmit request for each verdict, since their steps never end. A copy of
 the lane that counts ``SEGMENTS`` by its own segment rule fails this check in
-every lane.
+every lane. A copy that takes a count above 32 as it stands passes, because
+only the template stream of the connection that sent the count changes, and
+that connection's words are undefined.
 
 Header names and exact case
 ---------------------------
