@@ -329,17 +329,18 @@ Open points
    * - Power per instance, and for eight
      - measured on each level's own workload at TT (see *Eight instances*)
    * - Hand-off views
-     - ``make handoff`` has not been run on the current layouts. In the release
-       runs (``handoff-2``, commit 2f5b310, and ``release-1-1``, commit
-       f5c9e9a) the partitions' LEF and Liberty and every level's DEF
-       equalled what sign-off judged, and the GDS differed only in their
-       dates; the top's own LEF and Liberty are not read by sign-off
+     - gathered from the tree of release 1.2 (``handoff-3``, commit
+       7ab1e93): the partitions' LEF and Liberty and every level's DEF and
+       constraints equal what sign-off judged; the GDS were streamed again
+       and carry new dates; the top's own LEF and Liberty are not read by
+       sign-off
    * - Scan chain lengths and shift time
      - see *Scan*
    * - Sign-off of the lane with the header-name rule and
        ``COMPARE_CONTROL``
      - SIGNOFF PASS at all three levels with every project check passing
-       (``make-signoff-5``, commit fafe821); no release run yet. Laid out
+       (``make-signoff-5``, commit fafe821), and under the release bars
+       (``release-1-2``, commit 7ab1e93). Laid out
        as ECOs at commit f5c9e9a, both changes gave SIGNOFF PASS at both
        levels under the release bars (``release-1-1``; *Header-name ECO*,
        *Metal-only ECO*)
