@@ -346,5 +346,6 @@ Open points
        *Metal-only ECO*)
    * - DRC coverage
      - the sign-off command's deck runs on a fifth of each die's windows,
-       drawn at random; the chip's own full-die DRC of the merged GDS is
-       still to run
+       drawn at random; three more draws in each partition and two at the
+       top gave 0 markers (``drc-seeds-1``); the chip's own full-die DRC of
+       the merged GDS is still to run

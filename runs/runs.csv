@@ -93,3 +93,4 @@ release-1-2,script_engine,sign-off release,33.5,0.0,2.8,,0,1929.0,54.0
 release-1-2,response_checker,sign-off release,51.0,0.0,7.4,,0,3380.6,7.0
 release-1-2-flat,response_checker,flat timing,33.7,0.0,7.4,,,,
 release-1-2-handoff,all,hand-off views,33.7,0.0,7.4,,,,
+drc-seeds-1,all,sign-off drc other draws,,,,,0,,
