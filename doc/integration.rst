@@ -346,6 +346,6 @@ Open points
        *Metal-only ECO*)
    * - DRC coverage
      - the sign-off command's deck runs on a fifth of each die's windows,
-       drawn at random; three more draws in each partition and two at the
+       drawn at random; two more draws in each partition and one at the
        top gave 0 markers (``drc-seeds-1``); the chip's own full-die DRC of
        the merged GDS is still to run
