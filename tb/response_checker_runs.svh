@@ -708,9 +708,90 @@
             $sformatf("connection %0d did not reach its next step", connection));
   endtask
 
+  // one-byte segments of new idle connections, each taking a slot of its lane
+  task automatic take_slots(int count, inout int filler);
+    bit [7:0] bytes [$];
+    for (int index = 0; index < count; index++) begin
+      bytes = {plain_byte()};
+      send_direct(filler, bytes);
+      filler += LANES;
+    end
+    wait_direct_sent();
+    wait_cycles(40);
+  endtask
+
+  // as race_step, with the connection's slot taken by nine idle connections while the step is
+  // held, so the racing segment reads its context from memory as the step arrives. a round
+  // takes eleven slots, so eight rounds meet every slot of the lane
+  task automatic race_step_reread(int connection, int offset, inout int filler);
+    bit [7:0] bytes [$];
+    int lengths [$];
+    longint sent;
+    answer(connection, bytes, lengths);
+    send_direct(connection, bytes);
+    wait_direct_sent();
+    tx_ready = 1'b0;
+    wait_cycles(30);
+    take_slots(9, filler);
+
+    answer(connection, bytes, lengths);
+    send_direct(connection, bytes);
+    sent = cycle;
+    while (cycle < sent + offset) begin
+      wait_cycles(1);
+    end
+    tx_ready = 1'b1;
+    wait_drain(2000);
+    if (model.connection_state(connection) == STATE_ACTIVE) begin
+      answer(connection, bytes, lengths);
+      send_direct(connection, bytes);
+      wait_drain(2000);
+    end
+    require(model.connection_state(connection) == STATE_ACTIVE,
+            $sformatf("connection %0d lost the step that met its context read", connection));
+  endtask
+
+  // steps that end a dialog alternate with steps that go on, all for connections whose slots
+  // were taken while tx_ready held the first, so the lane writes them to memory back to back
+  task automatic finishing_steps(int first, inout int filler);
+    bit [7:0] bytes [$];
+    int lengths [$];
+    int state;
+    tx_ready = 1'b0;
+    for (int index = 0; index < 5; index++) begin
+      answer(first + 4 * index, bytes, lengths);
+      if (index % 2 == 1) begin
+        bytes[0] = bytes[0] ^ 8'h01;
+      end
+      send_direct(first + 4 * index, bytes);
+    end
+    wait_direct_sent();
+    wait_cycles(30);
+    take_slots(9, filler);
+    tx_ready = 1'b1;
+    wait_drain(2000);
+
+    // the ended dialogs answer with unexpected data, the others with a verdict
+    for (int index = 0; index < 5; index++) begin
+      state = model.connection_state(first + 4 * index);
+      require(state == ((index % 2 == 1) ? STATE_DONE : STATE_ACTIVE),
+              $sformatf("connection %0d in state %0d after its step", first + 4 * index, state));
+      if (state == STATE_ACTIVE) begin
+        answer(first + 4 * index, bytes, lengths);
+      end else begin
+        bytes = {plain_byte(), plain_byte()};
+      end
+      send_direct(first + 4 * index, bytes);
+      wait_direct_sent();
+      wait_cycles(40);
+    end
+    wait_drain(2000);
+  endtask
+
   task automatic run_backpressure();
     int captures [$];
     int masked [$];
+    int filler;
     bring_up(10);
     captures = {12, 44};
     masked = {};
@@ -771,6 +852,27 @@
       race_step(13, offset, 1'b1, 17, 21, (offset % 2 == 0) ? -1 : 25);
     end
     require(model.choices_old + model.choices_new > 0, "no segment raced its step");
+
+    // next steps meeting the context read of a new slot. released 2 and 3 cycles after the
+    // segment, the step reaches the lane in the cycle of the look-up and in the one after
+    filler = 1026;
+    for (int round = 0; round < 16; round++) begin
+      start_connection(514 + 4 * round, 12, 32, 28'h0E3_0000 + 28'(round), 0);
+    end
+    for (int round = 0; round < 16; round++) begin
+      race_step_reread(514 + 4 * round, 2 + round / 8, filler);
+    end
+
+    // steps that end a dialog between steps that go on
+    define_step(14, 14, 32, 14, 32, 1'b0, 1'b1, 28'h0E4_000E);
+    load_all();
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 5; index++) begin
+        start_connection(771 + 20 * round + 4 * index, 14, 32, 28'h0E5_0000 + 28'(index), 0);
+      end
+      filler = 1027 + 200 * round;
+      finishing_steps(771 + 20 * round, filler);
+    end
     finish_run(1'b1, 1'b1);
   endtask
 
@@ -1708,6 +1810,40 @@
 
   // template loading at full rate
 
+  // a STEP_WRITE in a burst of verdicts that read its step SRAM in every cycle may wait one
+  // cycle, which the axi_clk edge can stretch to two
+  task automatic step_write_in_burst();
+    bit [7:0] bytes [$];
+    int lengths [$];
+    int idle_cycles;
+    int burst_cycles;
+    bit [63:0] record;
+    load_step(10);
+    idle_cycles = int'(write_response_cycle - write_accept_cycle);
+    for (int connection = 1500; connection < 1516; connection++) begin
+      start_connection(connection, 10, 20, 28'h0C3_0000 + 28'(connection), 0);
+    end
+    tx_ready = 1'b0;
+    for (int connection = 1500; connection < 1516; connection++) begin
+      answer(connection, bytes, lengths);
+      send_direct(connection, bytes);
+    end
+    wait_direct_sent();
+    wait_cycles(100);
+    record = model.store.steps[10];
+    reg_write(ADDRESS_STEP_LO, record[31:0]);
+    reg_write(ADDRESS_STEP_HI, record[63:32]);
+    fork
+      reg_write(ADDRESS_STEP_WRITE, 32'd10);
+      tx_ready = 1'b1;
+    join
+    burst_cycles = int'(write_response_cycle - write_accept_cycle);
+    $display("STEP_WRITE answered %0d clk cycles after address and data were taken when idle, %0d in a verdict burst",
+             idle_cycles, burst_cycles);
+    require(burst_cycles <= idle_cycles + 2, "STEP_WRITE in a verdict burst waited for the burst to end");
+    wait_drain(4000);
+  endtask
+
   task automatic run_loading();
     int captures [$];
     int masked [$];
@@ -1768,6 +1904,7 @@
     stop_responding();
     wait_drain(6000);
     clear_latencies();
+    step_write_in_burst();
 
     // the new lines in use
     define_step(21, 22, 42, 22, 42, 1'b0, 1'b0, 28'h120_0015);
