@@ -233,10 +233,20 @@ Runs
      - Capture traffic with ``ev_ready`` low for 400 cycles, then random;
        random ``tx_ready``. Then a next step held by ``tx_ready`` and released
        from 2 cycles before to 10 cycles after a segment of its connection,
-       alone and behind two other connections of the lane.
+       alone and behind two other connections of the lane. Then the same
+       race for 16 connections of lane 2, each of whose slots is taken by
+       nine idle connections while its step is held, with the step released
+       2 or 3 cycles after the next segment, so that it reaches the lane as
+       that segment's context is read into a new slot, once in each of the
+       eight slots for each delay. Last, twice, five connections of lane 3
+       answer while ``tx_ready`` is low, nine idle connections take their
+       slots, and their steps, which alternately end the dialog and go on,
+       are written to the context memory back to back.
      - DR-3, DR-6, DR-13
      - every word matches; ``seg_ready`` falls while ``ev_ready`` is low;
-       every verdict is a pass; each raced connection reaches its next step
+       every verdict in the capture traffic is a pass; each raced connection
+       reaches its next step; the ended dialogs answer with unexpected data
+       and the others with a verdict
    * - ``errors``
      - Wrong bytes through both halves of each step record; segments on
        finished and never-started connections; bytes after a response's end
@@ -280,12 +290,17 @@ Runs
      - 128 connections at full rate, first for 3,000 cycles with 32 start
        commands among the verdicts, then while
        lines and steps in use are rewritten and eight new lines are written;
-       then dialogs on the new lines. The latency registers are cleared
-       before each of the three parts.
+       then a ``STEP_WRITE`` while 16 verdicts that ``tx_ready`` held back
+       are taken one a cycle, all reading the same step SRAM; then dialogs
+       on the new lines. The latency registers are cleared before each of
+       the three parts.
      - DR-8
      - every ``TPL_WRITE`` answered within 520 cycles of its address and
        data; at least 217.0 Gb/s during the loading; largest window latency
-       at most 12 before and after the loading and at most 23 during it
+       at most 12 before and after the loading and at most 23 during it;
+       the ``STEP_WRITE`` among the verdicts answered at most 2 cycles later
+       than one made when idle, since the engine's step write waits at most
+       one cycle
    * - ``core_reset``
      - ``rst_n`` alone for 8 cycles in mid-traffic; accesses during the
        clear; an access right after; segments on the connections used before;
@@ -754,14 +769,47 @@ before.
      - the first cycle after reset then returns a read into a slot that is
        not valid, during the context clear, and the slot is marked
        unread again when it is allocated; no output can show it
-   * - engine, all
-     - ``engine_steps``: a staged step record that has waited never blocks
-       step advance
-     - the record is written when the verdict burst ends, and the
-       interface bounds no ``STEP_WRITE`` response
+   * - lane, control
+     - ``lane_compare``: the end-mark term of the byte chain's step from
+       *k* - 1 to *k* template bytes consumed stuck at 1
+     - the chain then also steps past the byte after an end mark, but only
+       once the end has been consumed, when every later byte of the word is
+       unexpected anyway and the segment's state becomes PENDING. The
+       position, offset and flags that it spoils go to a PENDING context,
+       which no byte is compared with and which the next step or start
+       command overwrites. Window A's pool entry can then be freed at the
+       end instead of at the next step, which changes only which kept
+       windows the pool gives back and so ``WINDOWS``, in a state that no
+       run reaches
+   * - engine, control
+     - ``engine_align``: the reset of ``line_valid_q`` lost
+     - the register copies ``read_valid``, which the reset clears in its
+       first cycle, so it is 0 from the second cycle of every reset of the
+       specified length on, while the reset still holds ``tpl_valid`` low;
+       equivalent
+   * - engine, control
+     - ``engine_fetch``: the template write's slot test inverted in the load
+       of ``issue_high_q``
+     - the register is then never loaded and keeps its power-up value. At
+       1 every window also captures the high line, which only a window that
+       spans two lines uses, so no output changes. At 0 every such window is
+       wrong, which ``workload`` and ``short`` show on a copy of the RTL, so
+       the mutant check started it at 1
 
-The partitions' remaining control survivors (four in the lane, three in the
-engine) are within the bar and have no test.
+The engine's survivor of the all-modules draw, a staged step record that has
+waited never blocking step advance, is the same change as one of its control
+survivors, and the ``STEP_WRITE`` case of ``loading`` now catches both,
+because the write then waits for the verdict burst to end, later than the 3
+or 4 cycles that the engine's description gives. The re-read races of
+``backpressure`` catch the lane's control survivors in the read of a new
+slot, slot 7's read flag dropped and slot 0's read return inverted, because
+the step is applied before the read returns and the read then overwrites it.
+The alternating steps of ``backpressure`` catch the direct step queue's write
+select of entry 3 inverted, which gives that entry the end bit of the step
+written before it. Each new case was seen to fail on a copy of the RTL with
+its change made by hand and to pass on the RTL, with the twelve runs in
+Verilator. The mutant check of the sign-off command has not been run again
+with these cases, so the tables above are still those of commit 8ee25b5.
 
 Coverage
 ~~~~~~~~
