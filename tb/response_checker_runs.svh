@@ -1965,6 +1965,122 @@
     end
   endtask
 
+  // one piece of a response, bytes first to first + count - 1 of the connection's template
+  function automatic void template_piece(int connection, int first, int count, output bit [7:0] bytes [$]);
+    bit [7:0] all [$];
+    template_bytes(model.dialogs[connection].line, first + count, all);
+    bytes = all[first:first + count - 1];
+  endfunction
+
+  // lane 0 takes slots 7 down to 0 after a core reset. connection 1600 takes slot 7 and ends a
+  // response in its only window, with bytes after the end in the same word, while tx_ready
+  // holds its next step. seven connections take slots 6 to 0 and hold one window each, 1608
+  // two, so nine of the twelve entries are in use. a queued segment that needs a new window
+  // then finds three free, and the pool gives back the window of slot 0, which 1628 fetches
+  // again when it returns. each round ends the response on byte k - 2 of a word, and a first
+  // segment of i - k + 1 bytes moves that word so that only the chain's step at byte i to k
+  // bytes consumed can take it past the window's end, for every i and k that the chain allows
+  task automatic pool_after_end();
+    bit [7:0] bytes [$];
+    bit [7:0] field [$];
+    int captures [$];
+    int masked [$];
+    int position [8];
+    int requesters [4];
+    int requester;
+    int length;
+    int split;
+    int round;
+    bit [31:0] windows;
+    captures = {};
+    masked = {};
+    for (int line = 0; line < 7; line++) begin
+      define_template(120 + line, 25 + line, captures, masked);
+      define_step(40 + line, 40 + line, 120 + line, 40 + (line + 1) % 7, 120 + (line + 1) % 7, 1'b0, 1'b0,
+                  28'h0F0_0028 + 28'(line));
+    end
+    define_template(132, 256, captures, masked);
+    define_step(47, 47, 132, 47, 132, 1'b0, 1'b0, 28'h0F0_002F);
+    captures = {4};
+    define_template(144, 64, captures, masked);
+    define_step(48, 48, 144, 48, 144, 1'b0, 1'b0, 28'h0F0_0030);
+    load_all();
+    start_connection(1600, 40, 120, 28'h0F1_0640, 0);
+    for (int index = 1; index < 8; index++) begin
+      start_connection(1600 + 4 * index, (index == 2) ? 48 : 47, (index == 2) ? 144 : 132, 28'h0F1_0640 + 28'(index), 0);
+    end
+    tx_ready = 1'b0;
+    requesters = '{1, 4, 5, 6};
+    round = 0;
+
+    for (int i = 1; i < 8; i++) begin
+      for (int k = 2; k <= i + 1 && k < 8; k++) begin
+        length = 24 + i;
+        split = i - k + 1;
+        template_piece(1600, 0, length, bytes);
+
+        // a fail moves 1600 to the next template length
+        if (k == i + 1 || k == 7) begin
+          bytes[0] = bytes[0] ^ 8'h01;
+        end
+        while (bytes.size() < 32 + split) begin
+          bytes.push_back(plain_byte());
+        end
+        if (split > 0) begin
+          send_direct(1600, bytes[0:split - 1]);
+          wait_direct_sent();
+          wait_cycles(20);
+        end
+        send_direct(1600, bytes[split:split + 31]);
+        wait_direct_sent();
+        wait_cycles(30);
+
+        // the slots of the other seven connections, and two windows for 1608
+        if (round == 0) begin
+          for (int index = 1; index < 8; index++) begin
+            template_piece(1600 + 4 * index, 0, 4, bytes);
+            position[index] = 4;
+            if (index == 2) begin
+              for (int count = 0; count < 16; count++) begin
+                bytes.push_back(field_byte());
+              end
+              template_piece(1608, 4, 20, field);
+              bytes = {bytes, field};
+              position[index] = 24;
+            end
+            send_direct(1600 + 4 * index, bytes);
+            wait_direct_sent();
+            wait_cycles(30);
+          end
+        end
+
+        requester = requesters[round % 4];
+        template_piece(1612, position[3], 1, bytes);
+        send_direct(1612, bytes);
+        position[3] += 1;
+        template_piece(1600 + 4 * requester, position[requester], 32, bytes);
+        send_direct(1600 + 4 * requester, bytes);
+        position[requester] += 32;
+        wait_direct_sent();
+        wait_cycles(40);
+        reg_write(ADDRESS_WINDOWS, 32'd0);
+        template_piece(1628, position[7], 1, bytes);
+        send_direct(1628, bytes);
+        position[7] += 1;
+        wait_direct_sent();
+        wait_cycles(40);
+        reg_read(ADDRESS_WINDOWS, windows);
+        require(windows == 32'd1, $sformatf("pool after an end at byte %0d of a word, step at byte %0d: %0d windows, expected 1",
+                                            k - 2, i, windows));
+        tx_ready = 1'b1;
+        wait_drain(2000);
+        tx_ready = 1'b0;
+        round++;
+      end
+    end
+    tx_ready = 1'b1;
+  endtask
+
   task automatic run_core_reset();
     bit [1:0] response;
     bit completed;
@@ -1993,6 +2109,7 @@
     $display("context clear ended %0d cycles after rst_n release", last_clear_cycles);
     first_access_after_core_reset();
     read_expect(ADDRESS_SCRATCH, 32'h0C0F_FEE0, RESPONSE_OKAY);
+    pool_after_end();
     probe_idle(0, 64);
 
     // templates and steps survive
