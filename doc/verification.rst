@@ -303,15 +303,21 @@ Runs
        one cycle
    * - ``core_reset``
      - ``rst_n`` alone for 8 cycles in mid-traffic; accesses during the
-       clear; an access right after; segments on the connections used before;
-       ``rst_n`` in each cycle of a core-side write and read;
-       ``COMPARE_CONTROL`` across core resets (section *Header names and
-       exact case*).
+       clear; an access right after; then, while lane 0 takes its slots in
+       order from that reset, 27 responses of one connection that end 25 to
+       31 bytes into its only window with bytes after the end in the same
+       word, each while nine of the twelve window entries are in use and a
+       queued segment of another connection needs a new window; segments on
+       the connections used before; ``rst_n`` in each cycle of a core-side
+       write and read; ``COMPARE_CONTROL`` across core resets (section
+       *Header names and exact case*).
      - DR-7, DR-14
      - ``seg_ready`` low from 4 cycles into the reset until the clear, for
        at least 260 cycles after release; refused accesses give SLVERR and
        read 0; every access completes; refusals come before completions
-       along the sweep; old connections give unexpected-data words; dialogs
+       along the sweep; in each of the 27 rounds ``WINDOWS`` counts one
+       window when the connection of slot 0 returns, whose kept window the
+       pool gave back; old connections give unexpected-data words; dialogs
        restart on the kept templates
    * - ``axi_reset``
      - ``axi_rst_n`` alone for 8 cycles in mid-traffic and in each cycle of
@@ -769,18 +775,6 @@ before.
      - the first cycle after reset then returns a read into a slot that is
        not valid, during the context clear, and the slot is marked
        unread again when it is allocated; no output can show it
-   * - lane, control
-     - ``lane_compare``: the end-mark term of the byte chain's step from
-       *k* - 1 to *k* template bytes consumed stuck at 1
-     - the chain then also steps past the byte after an end mark, but only
-       once the end has been consumed, when every later byte of the word is
-       unexpected anyway and the segment's state becomes PENDING. The
-       position, offset and flags that it spoils go to a PENDING context,
-       which no byte is compared with and which the next step or start
-       command overwrites. Window A's pool entry can then be freed at the
-       end instead of at the next step, which changes only which kept
-       windows the pool gives back and so ``WINDOWS``, in a state that no
-       run reaches
    * - engine, control
      - ``engine_align``: the reset of ``line_valid_q`` lost
      - the register copies ``read_valid``, which the reset clears in its
@@ -806,10 +800,19 @@ slot, slot 7's read flag dropped and slot 0's read return inverted, because
 the step is applied before the read returns and the read then overwrites it.
 The alternating steps of ``backpressure`` catch the direct step queue's write
 select of entry 3 inverted, which gives that entry the end bit of the step
-written before it. Each new case was seen to fail on a copy of the RTL with
-its change made by hand and to pass on the RTL, with the twelve runs in
-Verilator. The mutant check of the sign-off command has not been run again
-with these cases, so the tables above are still those of commit 8ee25b5.
+written before it. The pool case of ``core_reset`` catches the byte chain's
+end-mark term stuck at 1 in its step from *k* - 1 to *k* template bytes
+consumed, at every byte and *k* where the chain has that term. The chain then
+steps on after the response has ended, and where that takes the word past
+the end of window A, the window's pool entry is freed at the end instead of
+at the next step, so the pool gives back no kept window where the lane's
+description has it give one back.
+
+Each new case was seen to fail on a copy of the RTL with its change made by
+hand, the byte chain's term at each of its 27 places alone, and the twelve
+runs pass on the RTL in Verilator. The mutant check of the sign-off command
+has not been run again with these cases, so the tables above are still those
+of commit 8ee25b5.
 
 Coverage
 ~~~~~~~~
