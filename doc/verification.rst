@@ -788,7 +788,7 @@ before.
        1 every window also captures the high line, which only a window that
        spans two lines uses, so no output changes. At 0 every such window is
        wrong, which ``workload`` and ``short`` show on a copy of the RTL, so
-       the mutant check started it at 1
+       the register held 1 in the runs where the mutant survived
 
 The engine's survivor of the all-modules draw, a staged step record that has
 waited never blocking step advance, is the same change as one of its control
