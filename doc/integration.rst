@@ -346,6 +346,5 @@ Open points
        *Metal-only ECO*)
    * - DRC coverage
      - the sign-off command's deck runs on a fifth of each die's windows,
-       drawn at random; two more draws in each partition and one at the
-       top gave 0 markers (``drc-seeds-1``); the chip's own full-die DRC of
+       drawn at random; two more draws at each level gave 0 markers (``drc-seeds-1``); the chip's own full-die DRC of
        the merged GDS is still to run

@@ -14,6 +14,7 @@ its own ``--out`` and 4 cores, on 2026-12-25 and 26:
    signoff run signoff/script_engine.toml --only drc --seed 2 -j 4 --out ...
    signoff run signoff/script_engine.toml --only drc --seed 3 -j 4 --out ...
    signoff run signoff/response_checker.toml --only drc --seed 2 -j 4 --out ...
+   signoff run signoff/response_checker.toml --only drc --seed 3 -j 8 --out ...
 
 .. list-table::
    :header-rows: 1
@@ -34,12 +35,11 @@ its own ``--out`` and 4 cores, on 2026-12-25 and 26:
      - 0, 0
      - 284 s, 319 s
    * - ``response_checker``
-     - 2
-     - 420 of 2,100
-     - 0
-     - 5,635 s
+     - 2, 3
+     - 420 of 2,100 each
+     - 0, 0
+     - 5,635 s (4 cores), 3,572 s (8 cores)
 
 Each run ended with ``PASS drc 3 of 3 items passed`` (the GDS against the
 database, and the deck). The windows of different draws may overlap, and
-how many distinct windows the draws cover together was not counted. Seed 3
-was not run at the top, since one draw there takes 94 minutes on 4 cores.
+how many distinct windows the draws cover together was not counted.
