@@ -346,5 +346,6 @@ Open points
        *Metal-only ECO*)
    * - DRC coverage
      - the sign-off command's deck runs on a fifth of each die's windows,
-       drawn at random; two more draws at each level gave 0 markers (``drc-seeds-1``); the chip's own full-die DRC of
-       the merged GDS is still to run
+       drawn at random; two more draws at each level gave 0 markers
+       (``drc-seeds-1``); the chip's own full-die DRC of the merged GDS is
+       still to run
