@@ -697,7 +697,7 @@ The mutant check of the sign-off command was run at each level in the runs
 named under *Results*, with the whole bench, with which every run passes
 with no mutant on. Every level meets both bars.
 
-.. list-table:: Mutants, whole bench, commit 8ee25b5
+.. list-table:: Mutants, whole bench, CI run of commit 3974ba0
    :header-rows: 1
 
    * - Level
@@ -707,15 +707,21 @@ with no mutant on. Every level meets both bars.
    * - ``response_checker``
      - 26 of 30; bar 26
      - 18 of 20; bar 14
-     - 1,230 s
+     - 1,699 s
    * - ``check_lane``
      - 27 of 30 (1 more proved equivalent); bar 26
-     - 16 of 20 (1 more proved equivalent); bar 14
-     - 785 s
+     - 20 of 20 (1 more proved equivalent); bar 14
+     - 1,222 s
    * - ``script_engine``
-     - 29 of 30 (1 more proved equivalent); bar 26
-     - 17 of 20 (1 more proved equivalent); bar 14
-     - 523 s
+     - 30 of 30 (1 more proved equivalent, 1 set aside by the command's rule
+       and redrawn); bar 26
+     - 18 of 20 (1 more proved equivalent); bar 14
+     - 1,101 s
+
+The three levels ran side by side in that CI run, so the times are longer
+than for one level alone. Before the cases described below (commit 8ee25b5)
+the lane's control draw caught 16 of 20 and the engine's draws 29 of 30 and
+17 of 20.
 
 Against the draw of the bench before these runs, the lane's capture-mark
 select is caught by the capture marks of ``captures``, the B-window wait by
@@ -811,8 +817,7 @@ description has it give one back.
 Each new case was seen to fail on a copy of the RTL with its change made by
 hand, the byte chain's term at each of its 27 places alone, and the twelve
 runs pass on the RTL in Verilator. The mutant check of the sign-off command
-has not been run again with these cases, so the tables above are still those
-of commit 8ee25b5.
+then caught the same mutants in the CI run of commit 3974ba0.
 
 Coverage
 ~~~~~~~~
